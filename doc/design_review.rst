@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, a second time later from the same two documents, and the floorplan that replaced the first outline was reviewed once more from the requirements and its section of the plan (R19 to R26). Each finding below was shown with a failing case. The table keeps the case, its severity, what was changed (or why nothing was), and the test or run that covers it. Bench runs are the plusargs entries of ``tb/vbp_tb.sv``, and flow reports are in ``runs/``.
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, a second time later from the same two documents, and the floorplan that replaced the first outline was reviewed once more from the requirements and its section of the plan (R19 to R26). The functional change of release 1.1 was reviewed before its patch from the requirements, the change request and the affected sections of the plan and the interface (E1 to E9). H1 to H3 are faults of the 1.0 hand-off views, fixed in 1.1. Each finding below was shown with a failing case. The table keeps the case, its severity, what was changed (or why nothing was), and the test or run that covers it. Bench runs are the plusargs entries of ``tb/vbp_tb.sv``, and flow reports are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,63 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - low
      - The plan defines it as the synthesized cells and macros over the die's L, as the floorplan check computes it.
      - ``scripts/check_floorplan.py``.
+   * - E1
+     - The obligation that tage_valid is high in t+4 of every block made the changed case (tage_valid low in t+4) a broken obligation, and the bench stopped on it.
+     - high
+     - The 1.1 obligation: tage_valid is high only in t+4 of a block, and may be low there. The bench asserts that form.
+     - Bench ``notage``, and the bench's obligation check.
+   * - E2
+     - The block presented at F+1 could read as having a provider, so that 1.1 would override it while the flush rule says override 0.
+     - medium
+     - None in the design: that block's lookup is masked, so it has no provider. The interface now says so.
+     - Bench ``notage`` (a block at F+1 with tage_valid low whose entry would provide).
+   * - E3
+     - "Provider (code 1 to N)" read as the checkpointed code differs from the table hit when a clear starts in t+3 or t+4: the block hits but is checkpointed with code 7.
+     - medium
+     - The provider is the table hit, as in 1.0. The interface states the case. The reviewer's second case, a fetch in a clear's last cycle reading a tag of 0, cannot occur, since tag 0 is never looked up.
+     - Interface text. No bench run places a clear start exactly in t+3; the rule is the 1.0 one and is unchanged by the patch.
+   * - E4
+     - "TAGE's direction" for a clear, the F+1 block and a branch without a provider read as tage_taken alone when tage_valid is low (11 against 00).
+     - medium
+     - TAGE's direction is defined once, as tage_valid and tage_taken.
+     - Bench ``notage`` (no provider, tage_taken high, tage_valid low: not taken).
+   * - E5
+     - retire_tage_taken (G) has no meaning for a block that TAGE did not answer, and allocation, the useful bit and the chooser update all read it.
+     - medium
+     - Training uses G as presented, unchanged. The interface says so and notes that presenting 0 has allocation follow the predicted direction.
+     - Bench ``notage`` retires such blocks with G of 0 and of 1 against the model.
+   * - E6
+     - f is called the final direction at prediction, which it no longer is in 1.1.
+     - low
+     - Renamed the direction for training, with a sentence that it enters only the allocation with p = 0.
+     - Interface text, ``tests/test_model.py``.
+   * - E7
+     - What final_override and OVERRIDDEN show while final_valid is low was not in the sections reviewed.
+     - medium
+     - None: the interface already makes every final_ output 0 while final_valid is low, and the counter counts those bits. The counter row now repeats it.
+     - Bench check of the outputs while final_valid is low; ``notage`` reads OVERRIDDEN by SNAPSHOT.
+   * - E8
+     - The plan's 686 ps for tage_* to the final registers leaves out the register's setup and the derate on the capture clock, and the new path from tage_valid into final_override had no figure.
+     - low
+     - The plan's budget line names both. The 1.1 path is timed in the ECO's sign-off run and the figure is in the interface's port timing section.
+     - ECO sign-off, ``runs/12_eco_1_1.rst``.
+   * - E9
+     - A bench could pass a wrong 1.1 implementation: one keyed on tage_taken, one that sets final_override without final_taken, one that writes the override into the checkpoint, or one that samples tage_valid a cycle off.
+     - medium
+     - Bench ``notage``: every provider code, chooser counters 0 to 2, providers on one branch, checkpoint contents checked through training, random traffic with 30% of blocks unanswered.
+     - Bench ``notage``; it fails on 1.0 (``runs/11_notage_on_1_0.rst``); mutants on the patched RTL.
+   * - H1
+     - The delivered func.sdc and shift.sdc source the sign-off command's own Tcl file (sdc.tcl) for the mean clock arrival, which core assembly does not have.
+     - high
+     - The views carry one self-contained SDC per mode and corner, with each port delay referred to the register nearest the mean arrival at that corner. No single register reproduced sign-off within 1 ps at all three corners (best 1.006 ps on 1.0).
+     - ``make handoff-sdc-check``: each SDC in a session without sdc.tcl against the sign-off run's port slacks, within 1 ps. ``make handoff-sdc-selftest``.
+   * - H2
+     - The func model at FF read -0.7 ps of hold from scan_in[8] to live_counts[2], since the model's constraints drop the data ports' drivers that sign-off keeps.
+     - high
+     - The 1.1 ECO repairs against the model's constraints (drivers on the clock ports only) with an 8 ps margin, so both constraint sets keep the 5 ps margin at FF.
+     - Views read-back at FF and ECO sign-off, ``runs/12_eco_1_1.rst``.
+   * - H3
+     - The models carry no OCV, so their port slacks are up to 48 ps kinder than the signed-off block.
+     - medium
+     - write_timing_model was run with and without the derates and wrote the same arcs, so it cannot carry them. The model-against-flat table stays, and shift-mode models are added.
+     - ``flow/views.tcl`` table in ``summary.txt``, ``doc/integration.rst``.

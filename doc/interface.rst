@@ -1,7 +1,7 @@
 Interface
 =========
 
-VBP predicts the conditional branches of one 64-byte fetch block per clk_core cycle and trains on one retired block per cycle. This note fixes what is seen at the ports and in the AHB-Lite registers, cycle by cycle, so that a testbench or a reference model can be written from it alone. The sizing parameter NUM_TABLES (N below) is 5. Cycle names count clk_core rising edges: an input "presented at t" is sampled at the edge that ends cycle t, and an output "at t+5" is driven by a register during cycle t+5.
+VBP predicts the conditional branches of one 64-byte fetch block per clk_core cycle and trains on one retired block per cycle. This note fixes what is seen at the ports and in the AHB-Lite registers, cycle by cycle, so that a testbench or a reference model can be written from it alone. It describes release 1.1, and states the rule of release 1.0 beside each rule that changed. The sizing parameter NUM_TABLES (N below) is 5. Cycle names count clk_core rising edges: an input "presented at t" is sampled at the edge that ends cycle t, and an output "at t+5" is driven by a register during cycle t+5.
 
 Clocks and resets
 -----------------
@@ -60,11 +60,11 @@ Ports
    * - tage_valid
      - 1
      - in
-     - TAGE's answer for the block presented four cycles earlier.
+     - TAGE answers for the block presented four cycles earlier. Low in that cycle when TAGE has no answer for the block.
    * - tage_taken
      - [1:0]
      - in
-     - TAGE's direction per branch.
+     - TAGE's direction per branch, read only while tage_valid is high.
    * - final_valid
      - 1
      - out
@@ -175,12 +175,28 @@ A block presented at t (fetch_valid high) gets its final direction at t+5:
 
 For each valid branch b the provider is the highest-numbered table k (1..N) that hits, and the VBP direction is the top bit of the provider entry's counter. The seeds in force in cycle t+1 are used. A table hits when the predictor is enabled in cycle t+2, no clear is in progress in cycle t+1 or t+2, and the entry selected by the branch holds the block's tag for that table. Then
 
-- override_b = provider exists and chooser counter_b >= 2
-- final_taken[b] = VBP direction if override_b, else tage_valid and tage_taken[b]
+- override_b = provider exists and (chooser counter_b >= 2 or tage_valid is low)
+- final_taken[b] = VBP direction if override_b, else TAGE's direction, which is tage_valid and tage_taken[b]
 - final_override[b] = override_b
 - final_confident[b] = provider exists, its useful bit is 1 and its counter is 0 or 7
 
-The chooser is consulted for every branch with a provider, whatever the TAGE direction.
+Release 1.0 has override_b = provider exists and chooser counter_b >= 2, so a branch without a TAGE answer and without a chooser counter of 2 or more is predicted not taken. With tage_valid high the two releases agree. In 1.1 the chooser decides for every branch with a provider while TAGE answers, and every branch with a provider follows VBP while it does not. The provider is the table hit above, not the checkpointed code. A clear that starts in t+3 or t+4 therefore leaves the block's hits, and its outputs, unchanged, although the block is checkpointed with code 7. An invalid branch, the block presented after a flush and a block looked up while the predictor is disabled have no provider.
+
+.. list-table:: Branch b with tage_valid low in t+4
+   :header-rows: 1
+
+   * - Case
+     - 1.0: final_taken, final_override
+     - 1.1: final_taken, final_override
+   * - Provider, chooser counter >= 2
+     - VBP direction, 1
+     - VBP direction, 1
+   * - Provider, chooser counter < 2
+     - 0, 0
+     - VBP direction, 1
+   * - No provider, or branch not valid
+     - 0, 0
+     - 0, 0
 
 Value history
 -------------
@@ -245,7 +261,7 @@ Flush
 A flush presented at F restores the checkpointed history of slot flush_id:
 
 - Blocks presented from F-3 to F are killed. They give no final_valid and write no checkpoint. Older blocks are already past their checkpoint write and finish normally.
-- The block presented at F+1 gets TAGE's direction, with override and confident 0, and is checkpointed with provider code 7 for both branches and with the history register's value in cycle F+3.
+- The block presented at F+1 has no provider, so it gets TAGE's direction (0 where tage_valid is low), with override and confident 0, and is checkpointed with provider code 7 for both branches and with the history register's value in cycle F+3.
 - H takes the restored history at the end of F+2: the slot's checkpointed history if its valid bit is set, otherwise 0.
 - Values presented at F are dropped. Values presented at F+1 are folded onto the restored history at the end of F+2.
 - A block presented at F+2 or later hashes with the restored history, so flush to the first prediction that uses it is 2 cycles.
@@ -257,7 +273,9 @@ A retire presented at r reads its slot's checkpoint at r+1, computes the updates
 
 - Provider update (p = 1..N): the counter in table p becomes c+1 (saturating at 7) if T, else c-1 (saturating at 0). The useful bit is written 1 if d = T and G != T, written 0 if d != T and G = T, and left alone otherwise. The tag is not written.
 - Chooser update (p = 1..N and d != G): the chooser counter becomes h+1 (saturating at 3) if d = T, else h-1 (saturating at 0).
-- Final direction at prediction: f = d if p = 1..N and h >= 2, else G.
+- Final direction for training: f = d if p = 1..N and h >= 2, else G. This is the prediction rule of 1.0, and 1.1 trains with it unchanged. It enters only the allocation with p = 0, where it is G.
+
+For a block that TAGE did not answer, G is the value that the core presents on retire_tage_taken, and training uses it as above. A core that presents 0 there, the direction that such a block gets without a provider, has allocation follow the direction that was predicted.
 - Allocation: if (p = 1..N and d != T) or (p = 0 and f != T), and p+1 <= N, the entry in table p+1 is written whole: tag_(p+1), counter 4 if T else 3, useful 0.
 
 Each table and the chooser take one masked write per retire, so the updates of both branches land in one cycle. Writes are blind: the new counter is computed from the checkpointed one, not from the table's current value.
@@ -280,7 +298,7 @@ Four 32-bit counters in the clk_core domain, reset by core reset, wrapping at 2^
    * - PREDICTED
      - Cycles with final_valid high.
    * - OVERRIDDEN
-     - Set bits of final_override.
+     - Set bits of final_override, which are 0 while final_valid is low.
    * - TRAINED
      - Retires that train at least one branch (a valid slot, enabled, no clear, and a valid branch with code 0 to N), counted in r+3.
    * - ALLOCATED
@@ -369,7 +387,9 @@ Requests that meet
    * - Both branches of a block in one 16-byte entry class
      - Branch 1 uses the neighbouring entry. Its chooser counter differs because the offsets differ in bits [5:1].
    * - Fetch during a clear
-     - Final is TAGE's direction, override and confident 0, checkpoint codes 7.
+     - Final is TAGE's direction (tage_valid and tage_taken), override and confident 0, checkpoint codes 7.
+   * - TAGE gives no answer (tage_valid low in t+4)
+     - 1.1: each valid branch with a provider takes VBP's direction with override 1, the others are not taken. 1.0: not taken unless the chooser selects VBP.
    * - Retire of a slot whose valid bit is clear
      - Trains nothing.
    * - Flush of a slot whose valid bit is clear
@@ -390,7 +410,7 @@ Obligations of the core
 
 The testbench asserts these, and the outcome is undefined where one is broken.
 
-- tage_valid is high exactly in cycle t+4 of each block presented at t, and is low otherwise.
+- tage_valid is high only in cycle t+4 of a block presented at t. In 1.1 it may be low in that cycle, when TAGE has no answer for the block. Release 1.0 requires it high in cycle t+4 of each block.
 - A flush or retire names a block no earlier than six cycles after its fetch, and names a block that was fetched and not killed.
 - After a flush at F the core presents the redirected block at F+1 or later.
 - A retire presents the fetch_br_valid and offsets of the block's fetch. When both branches are valid, fetch_br_offset1 >= fetch_br_offset0 + 2.

@@ -244,7 +244,7 @@ Budgets
    * - Clock period less setup uncertainty
      - 1111 - 35 = 1076 ps
    * - tage_* input to the final registers
-     - 1076 - 390 = 686 ps, with 5% OCV on cells and nets
+     - 1076 - 390 = 686 ps, less the register's setup and the 5% early derate of its clock arrival, with 5% OCV on cells and nets. In 1.1 tage_valid also reaches final_override (``interface.rst``, Port timing)
    * - Final registers to final_* output
      - 1076 - 390 = 686 ps
    * - t+1: fetch registers to a bank's read address

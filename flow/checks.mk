@@ -1,7 +1,7 @@
-.PHONY: checks xcheck scan-shift clock-report cell-report checks-selftest
+.PHONY: checks checks-eco1 xcheck scan-shift clock-report cell-report checks-selftest
 
 # OWN CHECKS
-checks: xcheck scan-shift clock-report cell-report readback-selftest
+checks: xcheck scan-shift clock-report cell-report readback-selftest handoff-sdc-check handoff-sdc-selftest
 
 xcheck:
 	scripts/xcheck.sh
@@ -14,6 +14,18 @@ clock-report:
 
 cell-report:
 	openroad -python -no_init -exit scripts/cell_report.py
+
+# The same checks on the 1.1 ECO: the four-state run on the patched RTL, the rest on the ECO database and its
+# views. The chains are those of 1.0, which the ECO keeps.
+ECO1_CHECKS = CHECK_BUILD=$(ECO1_DIR) CHECK_WORK=build/checks/eco1
+
+checks-eco1:
+	DESIGN_JSON=$(ECO1_SOURCE)/design.json $(ECO1_CHECKS) scripts/xcheck.sh
+	$(ECO1_CHECKS) python3 scripts/scan_shift.py
+	$(ECO1_CHECKS) python3 scripts/clock_report.py
+	$(ECO1_CHECKS) openroad -python -no_init -exit scripts/cell_report.py
+	$(MAKE) BUILD_DIR=$(ECO1_DIR) SIGNOFF_DIR=build/signoff/vbp_eco1 -o $(ECO1_DIR)/6_final.gds \
+	  readback-selftest handoff-sdc-check handoff-sdc-selftest
 
 # SELF-TEST
 # Each check runs on a faulty input of its own and must fail for the reason named.

@@ -276,8 +276,3 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt flow
 	@test $$(stat -c %s $(BUILD_DIR)/layout.png) -lt 204800 || { echo "layout.png is over 200 KB"; exit 1; }
 
 gds: $(BUILD_DIR)/6_final.gds
-
-# SIGN-OFF
-# The own checks run even when the sign-off command fails, and either failure fails the target.
-signoff: views
-	@status=0; $(SIGNOFF) || status=1; $(MAKE) -k checks || status=1; exit $$status

@@ -1,4 +1,5 @@
 set corner $::env(READBACK_CORNER)
+set mode $::env(READBACK_MODE)
 set views $::env(BUILD_DIR)/views
 set top $::env(TOP)
 set lef $::env(READBACK_LEF)
@@ -22,7 +23,7 @@ foreach line $summary {
   if {[regexp "^CLOCK (\\S+) $corner: \\d+ flops, mean (\[-0-9.\]+) ps" $line -> clock mean]} {
     set mean_arrival($clock) $mean
   }
-  regexp "^PORTS unconstrained $corner: (.*)\$" $line -> unconstrained
+  regexp "^PORTS $mode unconstrained $corner: (.*)\$" $line -> unconstrained
 }
 if {[llength $outline] < 8 || [llength $outline] % 2} {
   error "summary.txt gives no outline"
@@ -267,24 +268,25 @@ puts [format "READBACK obstructions on %s cover the L (%.1f um2)%s, the notch (%
   $only $notch_area $notch]
 
 # TIMING MODEL
-read_liberty $views/${top}_$corner.lib
+set library [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+read_liberty $views/$library.lib
 set model_pins {}
-foreach port [get_lib_pins ${top}_$corner/$top/*] {
+foreach port [get_lib_pins $library/$top/*] {
   if {![$port has_members] && ![$port is_pwr_gnd]} {
     lappend model_pins [get_name $port]
   }
 }
 foreach name $signal_pins {
   if {$name ni $model_pins} {
-    failure "pin $name of the abstract is not in ${top}_$corner.lib"
+    failure "pin $name of the abstract is not in $library.lib"
   }
 }
 foreach name $model_pins {
   if {$name ni $signal_pins} {
-    failure "pin $name of ${top}_$corner.lib is not in the abstract"
+    failure "pin $name of $library.lib is not in the abstract"
   }
 }
-puts "READBACK ${top}_$corner.lib: [llength $model_pins] signal pins"
+puts "READBACK $library.lib: [llength $model_pins] signal pins"
 
 # The block is placed in a shell whose ports carry its pins' names, as at core assembly.
 set buses {}
@@ -311,7 +313,7 @@ dict for {base indices} $buses {
   lappend connections ".$base\($base\)"
 }
 file mkdir $::env(BUILD_DIR)/readback
-set shell $::env(BUILD_DIR)/readback/${top}_shell_$corner.v
+set shell $::env(BUILD_DIR)/readback/${top}_shell_${mode}_$corner.v
 set output [open $shell w]
 puts $output "module ${top}_shell ([join [dict keys $buses] {, }]);"
 puts $output [join $declarations \n]
@@ -325,7 +327,7 @@ link_design ${top}_shell
 # Budgets count from the mean clock arrival at the block's registers, where the core's own registers are
 # balanced. The block's pin sees the clock edge at time 0 and the model adds its own insertion.
 set budgets {}
-foreach word $::env(VIEW_LIMITS) {
+foreach word $::env(VIEW_LIMITS_$mode) {
   set fields [split $word :]
   if {[lindex $fields 0] eq "clock"} {
     lassign $fields - clock period hold_uncertainty setup_uncertainty
@@ -439,10 +441,10 @@ foreach budget $budgets {
       : [format "clock to output up to %.1f ps" $first]}]
     set delay [format "%s delay %.0f ps after the mean arrival of %.1f ps" $kind [expr {$high * 1000}] \
       $mean_arrival($clock)]
-    puts [format "READBACK %s %s %s: %d timed, %s, %s, slack %.1f ps setup, %.1f ps hold" $pattern $kind $corner \
-      $count $delay $arcs $setup_slack $hold_slack]
+    puts [format "READBACK %s %s %s %s: %d timed, %s, %s, slack %.1f ps setup, %.1f ps hold" $mode $pattern $kind \
+      $corner $count $delay $arcs $setup_slack $hold_slack]
     if {$setup_slack < 0 || $hold_slack < 0} {
-      failure "$pattern misses its budget at $corner"
+      failure "$pattern misses its budget in $mode at $corner"
     }
   }
   if {!$timed} {
@@ -451,7 +453,7 @@ foreach budget $budgets {
 }
 
 if {$failures} {
-  puts "READBACK $corner: $failures failures"
+  puts "READBACK $mode $corner: $failures failures"
   exit 1
 }
-puts "READBACK $corner: PASS"
+puts "READBACK $mode $corner: PASS"

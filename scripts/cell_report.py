@@ -6,7 +6,9 @@ from pathlib import Path
 
 root = Path(__file__).resolve().parent.parent
 os.chdir(root)
-work = Path("build/checks/cells")
+# CHECK_BUILD and CHECK_WORK point the check at another build, such as an ECO's.
+build = Path(os.environ.get("CHECK_BUILD", "build/vbp"))
+work = Path(os.environ.get("CHECK_WORK", "build/checks")) / "cells"
 hold_limit = 0.10
 slvt_limit = 0.25
 
@@ -71,9 +73,9 @@ else:
     if arguments.odb:
         database = Path(arguments.odb)
     else:
-        stages = sorted(path for path in Path("build/vbp").glob("[3-6]_*.odb") if "unstitched" not in path.name)
+        stages = sorted(path for path in build.glob("[3-6]_*.odb") if "unstitched" not in path.name)
         if not stages:
-            fail("no placed database in build/vbp")
+            fail(f"no placed database in {build}")
         database = stages[-1]
     if not database.is_file():
         fail(f"{database} is missing")

@@ -10,7 +10,9 @@ from pathlib import Path
 
 root = Path(__file__).resolve().parent.parent
 os.chdir(root)
-work = Path("build/checks/clock")
+# CHECK_BUILD and CHECK_WORK point the check at another build, such as an ECO's.
+build = Path(os.environ.get("CHECK_BUILD", "build/vbp"))
+work = Path(os.environ.get("CHECK_WORK", "build/checks")) / "clock"
 corners = ("SS", "FF")
 clocks = ("clk_core", "hclk")
 insertion_limit_ps = 350.0
@@ -45,9 +47,9 @@ else:
     if arguments.odb:
         database = Path(arguments.odb)
     else:
-        stages = sorted(Path("build/vbp").glob("[4-6]_*.odb"))
+        stages = sorted(build.glob("[4-6]_*.odb"))
         if not stages:
-            fail("no database after the clock tree in build/vbp")
+            fail(f"no database after the clock tree in {build}")
         database = stages[-1]
     if not database.is_file():
         fail(f"{database} is missing")
@@ -57,7 +59,7 @@ else:
     environment["MACRO"] = design["macros"][0]
     environment["FUNC_SDC"] = design["flow"]["sdc"][0]
     environment["CLOCK_DATABASE"] = str(database)
-    spefs = sorted(Path("build/vbp/views").glob("*.spef"))
+    spefs = sorted((build / "views").glob("*.spef"))
     for corner in corners:
         # A SPEF older than the database describes other wires and is left out.
         matching = [path for path in spefs if corner.lower() in path.name.lower()] or spefs

@@ -8,7 +8,9 @@ from pathlib import Path
 
 root = Path(__file__).resolve().parent.parent
 os.chdir(root)
-work = Path("build/checks/scan")
+# CHECK_BUILD and CHECK_WORK point the check at another build, such as an ECO's.
+build = Path(os.environ.get("CHECK_BUILD", "build/vbp"))
+work = Path(os.environ.get("CHECK_WORK", "build/checks")) / "scan"
 chain_count = 12
 library_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
 
@@ -35,10 +37,10 @@ else:
     if arguments.odb:
         database = Path(arguments.odb)
     else:
-        stages = sorted(path for path in Path("build/vbp").glob("[3-6]_*.odb")
+        stages = sorted(path for path in build.glob("[3-6]_*.odb")
                         if "unstitched" not in path.name and path.name >= "3_1")
         if not stages:
-            fail("no database from global placement or later in build/vbp")
+            fail(f"no database from global placement or later in {build}")
         database = stages[-1]
     if not database.is_file():
         fail(f"{database} is missing")

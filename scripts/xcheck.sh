@@ -11,11 +11,13 @@ fail() {
 # --rtl replaces the design's sources, so that a small faulty top shows that the check fails.
 if [ "${1:-}" = "--rtl" ]; then
   rtl_files=$2
-  work=build/checks/xcheck/case
+  work=${CHECK_WORK:-build/checks}/xcheck/case
 else
-  rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-    fail "cannot read the RTL list from design.json"
-  work=build/checks/xcheck
+  # DESIGN_JSON names another design file, such as a patched copy's.
+  design=${DESIGN_JSON:-design.json}
+  rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))") ||
+    fail "cannot read the RTL list from $design"
+  work=${CHECK_WORK:-build/checks}/xcheck
 fi
 mkdir -p "$work"
 

@@ -1,0 +1,40 @@
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+copy = Path(sys.argv[1])
+patches = sys.argv[2:]
+
+# COPY AND PATCH
+if copy.exists():
+    shutil.rmtree(copy)
+copy.mkdir(parents=True)
+for folder in ["rtl", "tb", "model", "tests"]:
+    shutil.copytree(folder, copy / folder)
+shutil.copy("design.json", copy / "design.json")
+for patch in patches:
+    with open(patch) as file:
+        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(copy)],
+                                stdin=file, capture_output=True, text=True)
+    if result.returncode:
+        print(result.stdout + result.stderr)
+        sys.exit(f"ECO ERROR: {patch} does not apply")
+    print(f"ECO applied {patch}")
+
+# DESIGN FILE
+# The sign-off command reads paths from the project's root, so the copy's design file names the copy. The
+# bench reads its cases from the folder that +cases gives.
+with open(copy / "design.json") as file:
+    design = json.load(file)
+prefix = f"{copy}/"
+design["files"] = [prefix + name for name in design["files"]]
+design["model"] = prefix + design["model"]
+bench = design["bench"]
+bench["files"] = [prefix + name for name in bench["files"]]
+bench["data"] = [prefix + name for name in bench["data"]]
+bench["plusargs"] = [f"{arguments} +cases={prefix}tests/cases" for arguments in bench["plusargs"]]
+with open(copy / "design.json", "w") as file:
+    json.dump(design, file, indent=2)
+    file.write("\n")
