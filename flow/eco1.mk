@@ -99,9 +99,13 @@ eco1: $(ECO1_DIR)/6_final.gds
 # VIEWS
 # The view rules of 1.0 run with the ECO's folder as the build folder. The GDS is made above and is not
 # remade there.
-$(ECO1_DIR)/views.done: $(ECO1_DIR)/6_final.gds
+# The ECO keeps pins and outline, so its abstract must equal that of 1.0.
+$(ECO1_DIR)/views.done: $(ECO1_DIR)/6_final.gds $(VIEWS_DIR)/views.stamp
 	rm -f $(ECO1_DIR)/views/views.stamp
 	$(MAKE) BUILD_DIR=$(ECO1_DIR) -o $(ECO1_DIR)/6_final.gds views
+	diff -u $(VIEWS_DIR)/$(TOP).lef $(ECO1_DIR)/views/$(TOP).lef > $(ECO1_DIR)/views/lef.diff \
+	  || { head -20 $(ECO1_DIR)/views/lef.diff; echo "the ECO's abstract differs from that of 1.0"; exit 1; }
+	@echo "ECO abstract: $(ECO1_DIR)/views/$(TOP).lef equals $(VIEWS_DIR)/$(TOP).lef"
 	touch $@
 
 eco1-views: $(ECO1_DIR)/views.done

@@ -16,3 +16,20 @@ vbp,setup_slack_ns,0.035488
 vbp,synth_cells,10536
 vbp,timed_endpoints,12118
 vbp,wire_length_um,147042
+vbp_eco1,bench_fetch_to_final_cycles,5
+vbp_eco1,bench_flush_to_prediction_cycles,2
+vbp_eco1,bench_predictions_per_kcycle,1000
+vbp_eco1,bench_trained_blocks_per_kcycle,1000
+vbp_eco1,cell_area_um2,1973.21
+vbp_eco1,core_area_um2,20943.6
+vbp_eco1,die_area_um2,21573.4
+vbp_eco1,excepted_endpoints,880
+vbp_eco1,exceptions,12
+vbp_eco1,hold_slack_ns,0.008203
+vbp_eco1,max_delays_ns,1
+vbp_eco1,period_ns,1.111
+vbp_eco1,power_mw,80.9473
+vbp_eco1,setup_slack_ns,0.05323
+vbp_eco1,synth_cells,10537
+vbp_eco1,timed_endpoints,12118
+vbp_eco1,wire_length_um,147565
