@@ -190,8 +190,8 @@ The plan was reviewed before any design work by reviewers who had only the requi
    * - H1
      - The delivered func.sdc and shift.sdc source the sign-off command's own Tcl file (sdc.tcl) for the mean clock arrival, which core assembly does not have.
      - high
-     - The views carry one self-contained SDC per mode and corner, with each port delay referred to the register nearest the mean arrival at that corner. No single register reproduced sign-off within 1 ps at all three corners (best 1.006 ps on 1.0).
-     - ``make handoff-sdc-check``: each SDC in a session without sdc.tcl against the sign-off run's port slacks, within 1 ps. ``make handoff-sdc-selftest``.
+     - The views carry self-contained SDC files with each port delay referred to one register: one file per mode for every corner, on a register that follows sign-off's reference at SS, TT and FF within 0.148 ps on 1.1, and one per mode and corner on sign-off's own choice. On 1.0 no register came within 1 ps (1.006 ps), so its views have the per-corner files alone.
+     - ``make handoff-sdc-check`` and ``make handoff-mode-sdc-check``: each SDC in a session without sdc.tcl against the sign-off run's port slacks, within 1 ps. ``make handoff-sdc-selftest``.
    * - H2
      - The func model at FF read -0.7 ps of hold from scan_in[8] to live_counts[2], since the model's constraints drop the data ports' drivers that sign-off keeps.
      - high

@@ -3,10 +3,12 @@ Integration
 
 VBP reaches core assembly as one flat hard block, ``vbp``, in ASAP7. Its outline is an L that wraps the north-east notch where TAGE sits, and it holds 24 fakeregfile_128x64 macros. Signals use M1 to M7, and the supply comes in on M8 and M9. Its ports and registers are specified in the interface specification (``interface.rst``) and its structure in the plan (``plan.rst``). These notes give what the core needs to place, connect, clock and time the block.
 
+Release 1.1 is the current one. It changes one rule at the ports: when tage_valid is low in t+4, every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken (``interface.rst``, Prediction). tage_valid may therefore be low in t+4 of a block in 1.1. Nothing else changes at the ports. The change was made as an ECO on the routed 1.0 layout (``runs/12_eco_1_1.rst``): 39 cells added, 16 removed, no cell moved, pins, outline and clock tree unchanged, and the abstract is the same file as 1.0's. The 1.1 views also fix three faults of the 1.0 views (H1 to H3 in ``design_review.rst``), described below.
+
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/vbp/views/`` from the final database, and ends by reading the abstract and the timing models back.
+``make`` writes the hand-off views of 1.1 into ``build/vbp_eco1/views/`` from the ECO's final database, and those of 1.0 into ``build/vbp/views/`` by the same rules. Each set ends by reading the abstract and the timing models back.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +23,8 @@ Views
      - ``vbp.lef``
      - CLASS BLOCK. SIZE is the bounding box, since LEF gives a macro one rectangle. The obstructions cover the L on M1 to M9 and leave the notch free on every layer. The outline is read from the database, so the abstract follows the floorplan.
    * - Timing models
-     - ``vbp_SS.lib``, ``vbp_TT.lib``, ``vbp_FF.lib``
-     - func mode, one OpenROAD session per corner, from ``vbp_model.sdc``
+     - ``vbp_SS.lib``, ``vbp_TT.lib``, ``vbp_FF.lib``; ``vbp_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - func and shift mode, one OpenROAD session per corner and mode, from the mode's SDC with drivers on the clock ports only
    * - Netlists
      - ``vbp.v``, ``vbp_lvs.v``
      - ``vbp.v`` leaves out taps, decaps and fill, for simulation and STA, and is the same as the flow's ``6_final.v``. ``vbp_lvs.v`` keeps them, with every supply connection, for LVS.
@@ -30,8 +32,8 @@ Views
      - ``vbp_SS.spef``, ``vbp_TT.spef``, ``vbp_FF.spef``
      - The kit has one set of extraction rules, so the three files differ only in their date line.
    * - Constraints
-     - ``func.sdc``, ``shift.sdc``
-     - As signed off. Both source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which puts every port delay on the register nearest the mean clock arrival.
+     - ``vbp_func.sdc``, ``vbp_shift.sdc``; ``vbp_func_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``; ``vbp_shift_SS.sdc``, ``_TT.sdc``, ``_FF.sdc``
+     - Self-contained: the signed-off ``flow/func.sdc`` or ``flow/shift.sdc`` with every port delay given ``-reference_pin`` on one register, so that no Tcl of the sign-off command is needed. ``vbp_<mode>.sdc`` serves every corner, with one register per clock whose early and late arrivals come within 1 ps of those of sign-off's reference register at each corner. ``vbp_<mode>_<corner>.sdc`` uses sign-off's own choice, the register nearest the mean at that corner. The registers are in ``summary.txt`` (``SDC`` lines).
    * - Macro clock arrivals
      - ``macro_clock_arrivals_SS.txt``, ``_TT.txt``, ``_FF.txt``
      - All 48 rclk and wclk pins, each with its arrival and its lead on the mean flop arrival
@@ -41,17 +43,21 @@ Views
 
 The read-back (``flow/readback.tcl``) loads the tech LEF, ``vbp.lef`` and one model in a fresh OpenROAD session per corner, as an assembler would. It checks the size against the database outline, every pin against its interface's edge and layer, the supply pins on M8 and M9, the obstructions over the L and the notch, the match between LEF and Liberty pins, and every port budget against the model. A missing or wrong item fails ``make views``. ``make readback-selftest`` runs it on a copy of the abstract with one pin removed and the bounding box obstructed, and expects both faults to be reported.
 
+``make handoff-sdc-check`` (the per-corner files) and ``make handoff-mode-sdc-check`` (the file of each mode, at every corner) time the delivered SDC with ``vbp.v`` and the SPEF of the corner in a session that never loads the sign-off command's Tcl, and compare the setup and hold slack of every port path with the sign-off run's. They fail above 1 ps, on a path timed in one run only, or on a missing file or report. ``make handoff-sdc-selftest`` shows the check failing on a copy with the fetch budget 5 ps longer and on a missing sign-off run. On 1.1 the register that serves every corner is 0.148 ps off for clk_core and 0.065 ps for hclk (``history[4]`` and ``u_cdc.held_seeds[21]``), and the per-corner files differ from sign-off by at most 0.001 ps. Sign-off picks its reference register at each corner, so a file for every corner exists only where one register follows all three: on the 1.0 layout the best was 1.006 ps off, and its views have the per-corner files alone.
+
+The kit's ICG cells make CLK to GCLK conditional on ``(ENA) + (!ENA * SE)``, so with scan_en held at 1 OpenSTA gives the gated clocks no arrival and 448 flops and the macros go untimed in shift mode. The views sessions and the checks read copies of the sequential libraries without that condition (``build/*/views_lib``). An assembler that times the block flat in shift mode with the kit's libraries meets the same loss.
+
 Figures from the layout
 -----------------------
 
-Every figure below comes from ``summary.txt`` of run *final*, which is ``make views`` on ``build/vbp/6_final.odb`` at commit 8a4fd3e. The same database gave SIGNOFF PASS in ``signoff run signoff/vbp.toml --record`` (report ``build/signoff/vbp/report.json``).
+Every figure below comes from ``summary.txt`` of run *eco1-dev*, the views of ``build/vbp_eco1/6_final.odb`` (``runs/12_eco_1_1.rst``), which gave SIGNOFF PASS in ``signoff run signoff/vbp_eco1.toml --record``. Outline, pins, supply straps and chains are those of 1.0 (run *final*), and the clock figures moved by at most 0.4 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Summary line
-     - final
+     - eco1-dev
    * - Bounding box (SIZE)
      - ``OUTLINE box``
      - 147.42 x 146.34 um
@@ -78,16 +84,16 @@ Every figure below comes from ``summary.txt`` of run *final*, which is ``make vi
      - chains 0 to 7 and 9: 159, chain 8: 164, chain 10: 153, chain 11: 351
    * - clk_core mean flop arrival, SS / TT / FF
      - ``CLOCK clk_core``
-     - 256.0 / 193.0 / 157.4 ps
+     - 256.4 / 193.2 / 157.6 ps
    * - clk_core insertion, SS / TT / FF
      - ``CLOCK clk_core``
-     - 261.8 / 197.5 / 161.6 ps
+     - 261.9 / 197.8 / 161.9 ps
    * - clk_core skew over flops and macro pins, SS / TT / FF
      - ``CLOCK clk_core``
-     - 31.3 / 26.3 / 24.5 ps
+     - 31.2 / 26.6 / 24.6 ps
    * - Macro clock pin lead on the mean, SS / TT / FF
      - ``CLOCK clk_core``
-     - 3.7 to 25.4 / 4.2 to 21.7 / 4.4 to 20.2 ps
+     - 4.1 to 25.7 / 4.5 to 22.0 / 4.7 to 20.4 ps
    * - hclk mean arrival and skew, SS / TT / FF
      - ``CLOCK hclk``
      - 130.0, 7.8 / 96.9, 7.5 / 78.0, 7.6 ps
@@ -179,9 +185,9 @@ Twenty-three inputs reach no register (``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``
 Port timing
 -----------
 
-The models are written with the SDC's port delays, loads and derates set aside, as ``write_timing_model`` does. ``vbp_model.sdc`` has no driving cell on the data inputs, because the writer would count the driver into every arc and hide hold at the level above. The clock ports keep their BUFx4_ASAP7_75t_R driver, so the clock tree inside the model has the slew that sign-off saw. Each model carries the block's insertion on clk_core and hclk as ``min_clock_tree_path`` and ``max_clock_tree_path``, and its setup, hold and clock-to-output arcs count from the block's pin. The core must therefore time the block with propagated clocks. With ideal clocks OpenSTA moves the clock edge at the pin earlier by that insertion.
+The models are written with the SDC's port delays, loads and derates set aside, as ``write_timing_model`` does. The model's constraints (``handoff/vbp_model_<mode>.sdc`` in the build folder) have no driving cell on the data inputs, because the writer would count the driver into every arc and hide hold at the level above. The clock ports keep their BUFx4_ASAP7_75t_R driver, so the clock tree inside the model has the slew that sign-off saw. Each model carries the block's insertion on clk_core and hclk as ``min_clock_tree_path`` and ``max_clock_tree_path``, and its setup, hold and clock-to-output arcs count from the block's pin. The core must therefore time the block with propagated clocks. With ideal clocks OpenSTA moves the clock edge at the pin earlier by that insertion.
 
-The models carry no OCV. ``summary.txt`` lists beside them, as ``PORTS`` lines, the slack of each budget group in the flat block with the 5% derate, under the model's constraints. The read-back times each model in a shell with the budgets put after the mean clock arrival (``READBACK`` lines of ``readback_<corner>.log``). Figures from run final, in ps:
+``write_timing_model`` leaves the derates out. A model written with the derates set and one written with them unset were the same file apart from the library name, so the models cannot carry OCV (H3). ``summary.txt`` lists beside them, as ``PORTS`` lines, the slack of each budget group in the flat block with the 5% derate, under the model's constraints. The read-back times each model in a shell with the budgets put after the mean clock arrival (``READBACK`` lines of ``readback_<mode>_<corner>.log``). Figures of 1.1 from run eco1-dev, func mode, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -192,48 +198,48 @@ The models carry no OCV. ``summary.txt`` lists beside them, as ``PORTS`` lines, 
      - Hold slack at FF, model
      - Hold slack at FF, flat with OCV
    * - ``tage_*``
-     - 379.5
-     - 334.8
-     - 67.0
-     - 42.4
-   * - ``final_*``
-     - 495.7
-     - 503.4
-     - 56.2
-     - 42.9
-   * - ``fetch_*``
-     - 366.7
-     - 324.2
-     - 31.7
-     - 8.5
-   * - ``retire_*``
-     - 324.2
-     - 284.9
-     - 34.3
-     - 11.1
-   * - ``value_*``
-     - 162.7
-     - 129.2
-     - 36.9
-     - 13.6
-   * - ``flush_*``
-     - 268.8
-     - 229.2
-     - 38.1
-     - 14.7
-   * - ``core_rst_n``
-     - 89.4
-     - 41.4
-     - 55.1
+     - 307.2
+     - 258.8
+     - 54.2
      - 31.4
+   * - ``final_*``
+     - 495.4
+     - 503.4
+     - 56.6
+     - 42.1
+   * - ``fetch_*``
+     - 366.4
+     - 323.5
+     - 31.8
+     - 9.7
+   * - ``retire_*``
+     - 324.5
+     - 284.7
+     - 34.3
+     - 12.2
+   * - ``value_*``
+     - 162.4
+     - 128.4
+     - 37.0
+     - 14.9
+   * - ``flush_*``
+     - 268.9
+     - 229.0
+     - 38.1
+     - 15.8
+   * - ``core_rst_n``
+     - 106.6
+     - 59.2
+     - 60.0
+     - 37.2
    * - ``hresetn``
-     - 905.5
+     - 905.4
      - 862.7
      - 62.5
      - 49.1
    * - ``ahb_*`` inputs
-     - 941.5
-     - 900.2
+     - 940.3
+     - 899.1
      - 31.4
      - 19.8
    * - ``ahb_*`` outputs
@@ -241,17 +247,27 @@ The models carry no OCV. ``summary.txt`` lists beside them, as ``PORTS`` lines, 
      - 1289.5
      - 57.7
      - 45.7
+   * - ``scan_in`` 0 to 10
+     - 325.3
+     - 286.0
+     - 41.5
+     - 19.5
+   * - ``scan_out`` 0 to 10
+     - 268.2
+     - 271.0
+     - 97.4
+     - 80.0
 
-The OCV costs up to 48.0 ps of setup slack at a port (``core_rst_n`` at SS) and up to 24.6 ps of hold slack (``tage_*`` at FF). With OCV the smallest hold slacks at FF are 8.5 ps on ``fetch_*``, 11.1 ps on ``retire_*``, 13.6 ps on ``value_*`` and 14.7 ps on ``flush_*``. The core must not launch these ports earlier than the mean arrival, and should time the block flat (``vbp.v`` with the SPEF) where its own hold margin is thin.
+The OCV costs up to 47.4 ps of setup slack at a port (``core_rst_n`` at SS) and up to 22.8 ps of hold slack (``tage_*`` and ``core_rst_n`` at FF). With OCV the smallest hold slacks at FF are 9.7 ps on ``fetch_*``, 12.2 ps on ``retire_*``, 14.9 ps on ``value_*`` and 15.8 ps on ``flush_*``. The core must not launch these ports earlier than the mean arrival, and should time the block flat (``vbp.v`` with the SPEF and the SDC of the corner) where its own hold margin is thin. The change of 1.1 costs the tage_* group 76 ps of setup slack at SS (258.8 ps, against 334.8 ps in 1.0).
 
-Note that the views session at FF reads a worst hold slack of -0.7 ps on the whole block (``TIMING views FF`` in ``summary.txt``). That session runs under ``vbp_model.sdc``, which removes the driving cells of the data ports, so the input edge at ``scan_in[8]`` is sharper. The path is ``scan_in[8]`` to the scan input of ``live_counts[2]`` (a separate session with ``vbp_model.sdc`` and ``vbp_FF.spef`` on the final database). The sign-off run keeps the drivers and gives +2.7 ps on the same path at FF, in func and shift. A tester or core that drives ``scan_in`` harder than a BUFx4 must keep the scan inputs' hold margin on its side.
+In 1.0 the views session at FF read -0.7 ps of hold on ``scan_in[8]`` to the scan input of ``live_counts[2]``, because the model's constraints remove the data ports' drivers and the flow had repaired hold with them (H2). The 1.1 ECO repaired against the model's constraints with an 8 ps margin. Under them the worst hold slack of the whole block at FF is now 8.2 ps in func and 9.1 ps in shift (``TIMING views``), and sign-off, with the drivers, gives 8.2 ps in func and 9.1 ps in shift, so every port hold path keeps the flow's 5 ps margin under both.
 
 Clocks
 ------
 
 clk_core and hclk enter on the west edge on M4, at the positions in the table above. A buffer at the clk_core pin drives a placed trunk to a root between the arms. From the root one leg runs to a tap in each region (west arm, south arm and corner square), and the tree builder makes the tree below each tap. The macro clock gates of each bank pair share one branch buffer on their region's tree (``runs/07_clock_tree.rst``). hclk gets its own tree from the tree builder. The two clocks are asynchronous, and every crossing is inside the block.
 
-The port budgets count from the mean flop arrival (the *clk_core mean flop arrival* row above). The core's registers that drive or take the block's clk_core ports must therefore see their clock edge that much later than the block's clk_core pin sees it. TAGE and the core spine are balanced to that insertion. The specification caps it at 350 ps and holds skew across flops and macro clock pins to 80 ps, and both are met at SS, TT and FF. ``scripts/clock_report.py`` confirmed this in the project's checks on the same database, with 31.3 ps of skew and 261.8 ps of insertion at SS and 24.5 and 161.6 ps at FF (``build/checks-run2.log``).
+The port budgets count from the mean flop arrival (the *clk_core mean flop arrival* row above). The core's registers that drive or take the block's clk_core ports must therefore see their clock edge that much later than the block's clk_core pin sees it. TAGE and the core spine are balanced to that insertion. The specification caps it at 350 ps and holds skew across flops and macro clock pins to 80 ps, and both are met at SS, TT and FF. ``scripts/clock_report.py`` confirmed this in the project's checks on the 1.1 database (``make checks-eco1``), with 31.2 ps of skew and 261.9 ps of insertion at SS and 24.6 and 161.9 ps at FF. The ECO added no clock cell.
 
 Each file ``macro_clock_arrivals_<corner>.txt`` gives every macro clock pin's arrival and lead. The macro's view states no internal clock delay, so a macro pin counts with none and every macro clock figure is an estimate.
 
@@ -283,23 +299,23 @@ Power
 
 The supply pins are the M8 and M9 straps of the block's mesh (``flow/pdn.tcl``): 1.6 um wide, VDD and VSS 0.8 um apart, at the 21.6 um pitch of ``MESH_PITCH``, horizontal on M8 and vertical on M9, clipped to the L, seven of each supply on each layer. The core's M8 and M9 straps must land on them at the same pitch and at the offsets in the table above, counted from the block's origin. Over the notch the block has no strap.
 
-The block's static IR-drop limit is 3% per rail, counted from its M9 pins at the typical corner, with 2 mW for each macro (48 mW for 24) added to the logic. The sign-off of run final gave 1.16% on VDD and 1.29% on VSS (check ``ir`` in ``report.json``). These are estimates, because the macro power is assumed. The core's drop up to the M9 pins adds to the block's, so the core's own budget must cover it.
+The block's static IR-drop limit is 3% per rail, counted from its M9 pins at the typical corner, with 2 mW for each macro (48 mW for 24) added to the logic. The sign-off of 1.1 (run eco1-dev) gave 1.16% on VDD and 1.29% on VSS, as for 1.0 (check ``ir`` in ``report.json``). These are estimates, because the macro power is assumed. The core's drop up to the M9 pins adds to the block's, so the core's own budget must cover it.
 
 Scan
 ----
 
 There are 12 chains. Chains 0 to 10 hold clk_core registers and chain 11 the hclk registers, so no chain crosses a domain. All scan ports are on the east edge of the south arm. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and the chain lengths are in the table above.
 
-In shift mode (``shift.sdc``) scan_en and test_mode are 1, both clocks run at 10 ns from the tester, and the scan ports get 2.5 ns on each side. The functional ports keep their functional delays. test_mode holds every macro write enable low, and scan_en opens every clock gate. ASAP7 scan flops have QN only, so every stage inverts and a chain of odd length returns its data inverted. In func mode scan_en and test_mode are 0 and the scan ports have 555 ps budgets, against clk_core for chains 0 to 10 and hclk for chain 11.
+In shift mode (``vbp_shift_<corner>.sdc``) scan_en and test_mode are 1, both clocks run at 10 ns from the tester, and the scan ports get 2.5 ns on each side. The functional ports keep their functional delays. test_mode holds every macro write enable low, and scan_en opens every clock gate. ASAP7 scan flops have QN only, so every stage inverts and a chain of odd length returns its data inverted. In func mode scan_en and test_mode are 0 and the scan ports have 555 ps budgets, against clk_core for chains 0 to 10 and hclk for chain 11.
 
 Estimates and limits
 --------------------
 
-Nothing is open in the sign-off. Run final gave SIGNOFF PASS, and the project's own checks passed on the same database (clock report, cell report, scan shift, four-state run and read-back self-test, ``build/checks-run2.log``). What remains are limits of the views and of the macro's data:
+Nothing is open in the sign-off of either release. Run eco1-dev of 1.1 gave SIGNOFF PASS, and the project's own checks passed on its database (``make checks-eco1``: clock report, cell report, scan shift, four-state run on the patched RTL, read-back and hand-off SDC check with their self-tests). ``runs/13_release_1_1.rst`` records the clean build of the release. What remains are limits of the views and of the macro's data:
 
 - The macro's Liberty is a typical view only, so every figure that rests on a macro, and every macro arc inside the models, is an estimate.
 - The macro's internal clock delay is not stated, so the skew, the macro clock leads and the hold margin on the macro inputs count with none.
 - The macro power is assumed, so the IR drop is an estimate.
-- The models carry no OCV, and the flat figures above give the difference.
-- Only func-mode models are written. Shift mode is timed by the sign-off run alone.
+- The models carry no OCV, because the model writer drops the derates, and the flat figures above give the difference.
+- The file of each mode rests on one register that follows the mean within 0.148 ps at SS, TT and FF on this layout. Any later layout change must be checked again by ``make handoff-mode-sdc-check``, and the per-corner files are exact.
 - The GDS holds empty fakeregfile_128x64 cells, because the platform ships no layout for the macro.

@@ -471,6 +471,8 @@ Budgets count from the mean clock arrival at the registers.
      - 2.5 ns
      - 2.5 ns
 
+In 1.1 tage_valid feeds final_override as well as final_taken. Of the 686 ps between the tage_* budget and the capture edge less setup uncertainty, the path from tage_valid through the select into final_taken uses 365 ps of logic after the port buffer and 26.5 ps of setup, and leaves 253.5 ps of slack at SS with 5% OCV. The path into final_override leaves 436.6 ps and tage_taken into final_taken 298.9 ps (run eco1-dev, ``runs/12_eco_1_1.rst``). Under the model's constraints, with no driver on the port, the smallest tage_* setup slack is 258.8 ps in 1.1 and was 334.8 ps in 1.0.
+
 Minimum delays are 0. In shift mode the functional ports keep their functional delays against the 10 ns clocks. The reset controller of the core sits across the core like the flush source, so core_rst_n gets the flush budget. The scan budgets give the tester a quarter of the shift period on each side.
 
 Every input is driven by a BUFx4_ASAP7_75t_R, standing for the neighbouring block's port driver, and every output drives 4 fF, a short wire into one gate.

@@ -25,7 +25,7 @@ checks-eco1:
 	$(ECO1_CHECKS) python3 scripts/clock_report.py
 	$(ECO1_CHECKS) openroad -python -no_init -exit scripts/cell_report.py
 	$(MAKE) BUILD_DIR=$(ECO1_DIR) SIGNOFF_DIR=build/signoff/vbp_eco1 -o $(ECO1_DIR)/6_final.gds \
-	  readback-selftest handoff-sdc-check handoff-sdc-selftest
+	  readback-selftest handoff-sdc-check handoff-mode-sdc-check handoff-sdc-selftest
 
 # SELF-TEST
 # Each check runs on a faulty input of its own and must fail for the reason named.

@@ -17,6 +17,10 @@ ECO1_VARS = $(ECO_VARS) ECO1_HOLD_MARGIN_PS CELL_PADDING FILL_CELLS
 
 .PHONY: eco1 eco1-views eco1-signoff
 
+# The rules below build the ECO. A make that runs with the ECO's folder as its build folder, for the views,
+# leaves them out.
+ifneq ($(BUILD_DIR),$(ECO1_DIR))
+
 # PATCHED SOURCES
 $(ECO1_DIR)/source.stamp: FORCE
 	$(call stamp,$(ECO1_PATCHES) $(ECO1_INPUTS) scripts/eco_source.py,)
@@ -109,3 +113,5 @@ $(ECO1_DIR)/views.done: $(ECO1_DIR)/6_final.gds $(VIEWS_DIR)/views.stamp
 	touch $@
 
 eco1-views: $(ECO1_DIR)/views.done
+
+endif

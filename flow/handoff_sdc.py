@@ -7,6 +7,7 @@ mode = os.environ["HANDOFF_MODE"]
 corners = os.environ["HANDOFF_CORNERS"].split()
 source = os.environ[mode.upper() + "_SDC"]
 target = os.environ["HANDOFF_SDC"]
+limit_ps = float(os.environ["HANDOFF_LIMIT_PS"])
 
 # LATENCIES
 # Each corner's file holds every register clock pin's latency (midway, early and late) and the mean that
@@ -44,6 +45,7 @@ for clock in clocks:
 # from its late arrival and hold from its early one, and OpenSTA keeps one reference pin for a port and a
 # clock, so a register for every corner must match both arrivals of each corner's nearest one.
 reference = {}
+single_error = {}
 for clock in clocks:
     complete = {pin: times for pin, times in pins[clock].items() if len(times) == len(corners)}
     for corner in corners:
@@ -58,15 +60,29 @@ for clock in clocks:
                    for corner in corners for side in (1, 2))
 
     single = min(complete, key=lambda name: (error(name), name))
-    print(f"SDC {mode} {clock}: one register for every corner would be {error(single):.3f} ps off at best ({single})")
+    reference[clock, None] = single
+    single_error[clock] = error(single)
+    print(f"SDC {mode} {clock}: one register for every corner is {error(single):.3f} ps off at best ({single})")
+
+# One file for every corner is written where one register per clock comes within the check's limit of each
+# corner's nearest register. Otherwise the mode has its per-corner files only.
+forms = list(corners)
+mode_path = target.replace("_%", "")
+if max(single_error.values()) <= limit_ps:
+    forms.append(None)
+else:
+    if os.path.exists(mode_path):
+        os.remove(mode_path)
+    print(f"SDC {mode}: no file for every corner, {max(single_error.values()):.3f} ps off against the {limit_ps} ps limit")
 
 # CONSTRAINTS
 # The sign-off command's sdc.tcl is left out, and each port delay names its clock and reference pin in place of at_mean_arrival.
 with open(source) as file:
     lines = file.read().split("\n")
-for corner in corners:
+for corner in forms:
     words = {}
-    written = [f"# Written by flow/handoff_sdc.py from {source} for this layout at {corner}."]
+    where = f"at {corner}" if corner else "at every corner"
+    written = [f"# Written by flow/handoff_sdc.py from {source} for this layout {where}."]
     clock_index = None
     for line in lines:
         if re.fullmatch(r"source\s+\S*sdc\.tcl", line.strip()):
@@ -86,11 +102,14 @@ for corner in corners:
     if clock_index is None or not words:
         sys.exit(f"{source} has no create_clock or no at_mean_arrival")
     written[clock_index + 1:clock_index + 1] = [
-        f"# Port delays count from the propagated clock at the register nearest the mean arrival at {corner}.",
+        f"# Port delays count from the propagated clock at the register nearest the mean arrival at {corner}."
+        if corner else
+        f"# Port delays count from the propagated clock at one register whose arrivals come within {limit_ps} ps of "
+        "those of each corner's register nearest the mean.",
         "set_propagated_clock [all_clocks]",
     ]
     text = re.sub(r"\n{3,}", "\n\n", "\n".join(written))
-    path = target.replace("%", corner)
+    path = target.replace("%", corner) if corner else mode_path
     for leftover in (r"at_mean_arrival", r"mean_clock_arrival", r"\{\*\}", r"^\s*source\s"):
         if re.search(leftover, text, re.MULTILINE):
             sys.exit(f"{path} would still match '{leftover}'")

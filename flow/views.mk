@@ -58,6 +58,7 @@ $(VIEWS_DIR)/views.stamp: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(LIBS) $(CORNE
 	      || { tail -30 $(HANDOFF_DIR)/latency_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	  HANDOFF_MODE=$$mode HANDOFF_CORNERS="$(VIEW_CORNERS)" HANDOFF_LATENCIES=$(HANDOFF_DIR)/latency_$${mode}_%.txt \
+	    HANDOFF_LIMIT_PS=$(HANDOFF_LIMIT_PS) \
 	    HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_$${mode}_%.sdc \
 	    python3 flow/handoff_sdc.py > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 || { cat $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
 	  grep "^SDC" $(HANDOFF_DIR)/sdc_$$mode.log | tee -a $(VIEWS_DIR)/summary.txt; \
@@ -105,21 +106,31 @@ SIGNOFF_DIR = build/signoff/$(TOP)
 HANDOFF_LIMIT_PS = 1
 HANDOFF_ENV = HANDOFF_LIMIT_PS=$(HANDOFF_LIMIT_PS) HANDOFF_LEFS="$(GDS_LEFS)"
 
-.PHONY: handoff-sdc-check handoff-sdc-selftest
-handoff-sdc-check: $(VIEWS_DIR)/views.stamp
+# handoff-sdc-check takes the file of each mode and corner. handoff-mode-sdc-check takes the one file of each
+# mode at every corner, and fails where the views have none.
+define handoff_check
 	@status=0; \
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
-	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(VIEWS_DIR)/$(TOP)_$${mode}_$$corner.sdc \
-	      SIGNOFF_DIR=$(SIGNOFF_DIR) $(HANDOFF_ENV) $(OPENROAD) flow/handoff_timing.tcl \
-	      > $(HANDOFF_DIR)/check_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -v "^HANDOFF FAIL" $(HANDOFF_DIR)/check_$${mode}_$$corner.log | grep "^HANDOFF\|^Error"; \
-	    grep -m 5 "^HANDOFF FAIL" $(HANDOFF_DIR)/check_$${mode}_$$corner.log; \
-	    ! grep -E "^\[WARNING STA-[0-9]+\] .*not found" $(HANDOFF_DIR)/check_$${mode}_$$corner.log \
-	      || { echo "$(TOP)_$${mode}_$$corner.sdc: a name matches nothing"; status=1; }; \
+	    form=$(if $(1),_$${corner}); sdc=$(VIEWS_DIR)/$(TOP)_$${mode}$${form}.sdc; \
+	    log=$(HANDOFF_DIR)/check_$${mode}$${form}_$${corner}.log; \
+	    HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$$sdc \
+	      SIGNOFF_DIR=$(SIGNOFF_DIR) $(HANDOFF_ENV) $(OPENROAD) flow/handoff_timing.tcl > $$log 2>&1 || status=1; \
+	    echo "$$(basename $$sdc) at $$corner:"; \
+	    grep -v "^HANDOFF FAIL" $$log | grep "^HANDOFF\|^Error"; \
+	    grep -m 5 "^HANDOFF FAIL" $$log; \
+	    ! grep -E "^\[WARNING STA-[0-9]+\] .*not found" $$log || { echo "$$sdc: a name matches nothing"; status=1; }; \
 	  done; \
 	done; \
 	exit $$status
+endef
+
+.PHONY: handoff-sdc-check handoff-mode-sdc-check handoff-sdc-selftest
+handoff-sdc-check: $(VIEWS_DIR)/views.stamp
+	$(call handoff_check,corner)
+
+handoff-mode-sdc-check: $(VIEWS_DIR)/views.stamp
+	$(call handoff_check,)
 
 # A copy of the func SDC whose fetch setup budget is 5 ps longer must fail on setup paths from fetch alone,
 # and a missing sign-off run must fail the check. It runs on the views as they stand.

@@ -226,3 +226,23 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 1971
      - 10_release
+   * - notage-on-1.0 (1.1 bench, 1.0 RTL)
+     - 5
+     - bench, run notage failed as it should
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11_notage_on_1_0
+   * - eco1-dev (1.1 ECO on the 1.0 database)
+     - 5
+     - whole sign-off of vbp_eco1, SIGNOFF PASS
+     - +53.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 1973
+     - 12_eco_1_1
