@@ -103,7 +103,7 @@ Sign-off's worst slacks in ps, 1.0 from its release run and 1.1 from eco1-dev:
      - +2.7
      - +9.1
 
-The new path from tage_valid through the select into final_taken[0] has 253.5 ps of setup slack at SS (six gates, 365 ps from the port buffer), and into final_override 436.6 ps. tage_taken to final_taken has 298.9 ps. These come from the delivered ``vbp_func_SS.sdc`` with the views' netlist and SPEF, whose port slacks match sign-off within 1 ps (``make handoff-sdc-check``). Under the model's constraints, with no driver on the port, the tage_* group has 258.8 ps at SS against 334.8 ps in 1.0 (``PORTS`` in ``summary.txt``): the change costs 76 ps of the 686 ps budget, and leaves 258.8 ps.
+The new path from tage_valid through the select into final_taken[0] has 253.5 ps of setup slack at SS (six gates, 365 ps from the port buffer), and into final_override 436.6 ps. tage_taken to final_taken has 298.9 ps. These come from the delivered ``vbp_func_SS.sdc`` with the views' netlist and SPEF, whose port slacks match sign-off within 0.001 ps (``make handoff-sdc-check``). The file of each mode for every corner, ``vbp_func.sdc`` and ``vbp_shift.sdc``, rests on ``history[4]`` for clk_core and ``u_cdc.held_seeds[21]`` for hclk and differs from sign-off by at most 0.148 ps at SS, TT and FF (``make handoff-mode-sdc-check``). Under the model's constraints, with no driver on the port, the tage_* group has 258.8 ps at SS against 334.8 ps in 1.0 (``PORTS`` in ``summary.txt``): the change costs 76 ps of the 686 ps budget, and leaves 258.8 ps.
 
 Under the model's constraints the worst hold at FF is now 8.2 ps in func and 9.1 ps in shift (``TIMING views`` in ``summary.txt``), where 1.0 read -0.7 ps, and the scan_in ports have 19.5 ps of hold with OCV.
 
@@ -117,7 +117,14 @@ What failed on the way
 - The Python session ran the router on one thread, since ``-threads`` on the command line does not reach it: 35 minutes of one core before it was stopped. The script sets the thread count itself.
 - A first full pass that put all fill and decaps back gave 154 router violations after the first pass of the detailed route. Fill now comes out only around the new cells; the router still met 177 violations after its first pass and cleared them in three.
 
+Checks seen failing
+-------------------
+
+- ``scripts/eco_cones.py`` given the 1.0 netlist as both start and patched netlist stops before it touches the database: ``ECO roots: 7921 compared, 0 restructured by synthesis, 0 changed`` and ``ECO ERROR: the patched RTL changes no register input or output port``.
+- The abstract comparison of ``make eco1-views`` is ``diff -u``, which the rule's recipe turns into a failure. Run by hand on the 1.0 abstract against the read-back self-test's broken copy (one pin dropped, the box obstructed), and against a copy with the origin moved by 1 nm, it reported the differences and exited with 1.
+- ``make handoff-sdc-selftest`` fails as it should on the ECO's views as on 1.0's (a fetch budget 5 ps longer: 122 failures on setup paths from fetch; no sign-off run: an error).
+
 Not checked
 -----------
 
-The cone comparison proves nothing by itself for cones of over 16 leaves. Sign-off's ``equiv`` proved the final netlist equal to the resynthesized one, and ``rtl`` matched it to the patched RTL (1 of 10,002 points on random cycles). No bench run places a clear start exactly in t+3 of a block (E3).
+The cone comparison proves nothing by itself for cones of over 16 leaves. Sign-off's ``equiv`` proved the final netlist equal to the resynthesized one, and ``rtl`` matched it to the patched RTL (1 of 10,002 points on random cycles). No bench run places a clear start exactly in t+3 of a block (E3). The DRC deck runs on 45 of the die's 225 windows of 10 um. Beyond the sign-off run's own draw, ``signoff run signoff/vbp_eco1.toml --only drc --seed N`` ran with N = 1 to 4 on eco1-dev and each passed (markers only in the rules that stock blocks break). Which windows each draw took, and so whether every new cell lay in one, was not determined: the window files hold the whole layout.

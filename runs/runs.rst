@@ -246,3 +246,23 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 1973
      - 12_eco_1_1
+   * - release-d420e3f (clean make signoff, both configurations)
+     - 5
+     - whole sign-off of vbp and vbp_eco1, SIGNOFF PASS
+     - +53.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 1973
+     - 13_release_1_1
+   * - release-d420e3f (--release, both configurations)
+     - 5
+     - release sign-off of vbp and vbp_eco1, SIGNOFF PASS
+     - +53.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 1973
+     - 13_release_1_1

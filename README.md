@@ -4,7 +4,7 @@ Baikonur-VBP is a value-correlated branch predictor that sits beside a server co
 
 ![Routed layout of release 1.1 (run eco1-dev): the L outline with the notch for TAGE, the 24 macros labelled by table and bank, and the standard cells coloured by the unit of the registers they feed, with the clock tree and hold buffers in their own colours; wires, taps and fill are not drawn](runs/layout.png)
 
-Release 1.1 is the current one. When TAGE gives no answer for a block (tage_valid low in t+4), every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken. It was made as an ECO on the signed-off 1.0 layout, and its hand-off views fix three faults of 1.0's. The status of its sign-off is in the Release 1.1 section below. Nothing is open in `signoff/pending`.
+Release 1.1 is the current one. When TAGE gives no answer for a block (tage_valid low in t+4), every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken. It was made as an ECO on the signed-off 1.0 layout, and its hand-off views fix three faults of 1.0's. Release 1.1 is signed off: `make signoff` from a clean checkout of its release commit d420e3f gave SIGNOFF PASS for both configurations, `vbp` (1.0) and `vbp_eco1` (1.1), with the project's own checks passing on both databases, and `signoff run --release` passed on both (`runs/13_release_1_1.rst`). Nothing is open in `signoff/pending`.
 
 ## Release 1.1
 
@@ -14,11 +14,11 @@ The 1.1 views fix H1 to H3: self-contained SDC files that reproduce sign-off's p
 
 ## Release 1.0
 
-Release 1.0 is commit fbf8d8f. Its clean `make signoff` ended `SIGNOFF PASS vbp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the four-state run, scan shift, clock report, cell report and read-back self-test passing, and `signoff run signoff/vbp.toml --release` on the same build ended with the same line. Every target in its table below was met. The current rules still build its database unchanged in `build/vbp/`, and build its views there by the 1.1 view rules (per-corner SDC files only, since no single register serves every corner on that layout). The views as delivered with 1.0 come from a checkout of fbf8d8f.
+Release 1.0 is commit fbf8d8f. Its clean `make signoff` ended `SIGNOFF PASS vbp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the four-state run, scan shift, clock report, cell report and read-back self-test passing, and `signoff run signoff/vbp.toml --release` on the same build ended with the same line. Every target in its table below was met. The current rules still build its layout unchanged in `build/vbp/` (the same DEF and netlist), and build its views there by the 1.1 view rules (per-corner SDC files only, since no single register serves every corner on that layout). The views as delivered with 1.0 come from a checkout of fbf8d8f.
 
 ## Targets of release 1.1
 
-Figures are from run eco1-dev (`runs/12_eco_1_1.rst`, `signoff run signoff/vbp_eco1.toml --record` and `make checks-eco1` on `build/vbp_eco1`), and the release record `runs/13_release_1_1.rst` repeats them from a clean build. Figures that rest on the macro's typical-only view are estimates.
+Figures are from run eco1-dev (`runs/12_eco_1_1.rst`, `signoff run signoff/vbp_eco1.toml --record` and `make checks-eco1` on `build/vbp_eco1`). The clean build of the release commit d420e3f repeated every one of them, with the same ECO layout (`runs/13_release_1_1.rst`). Figures that rest on the macro's typical-only view are estimates.
 
 | Target | Specification | Measured, 1.1 | Source |
 |---|---|---|---|
