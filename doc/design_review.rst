@@ -128,7 +128,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - Plan corrected. The paths had at least 481 ps of slack at placement.
      - Placed timing report.
    * - R24
-     - Pins were centred on the die edge, so half of each shape lay outside the die, and the tage_ and final_ pins reached 0.096 um into the notch that the abstract promises empty.
+     - Pins were centred on the die edge, so half of each shape lay outside the die, and the ``tage_`` and ``final_`` pins reached 0.096 um into the notch that the abstract promises empty.
      - low
      - Each pin shape is moved half its length inside the die.
      - ``scripts/check_floorplan.py`` (every pin shape inside the L), the abstract's read-back in ``runs/05_hand_off.rst``.
@@ -175,7 +175,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
    * - E7
      - What final_override and OVERRIDDEN show while final_valid is low was not in the sections reviewed.
      - medium
-     - None: the interface already makes every final_ output 0 while final_valid is low, and the counter counts those bits. The counter row now repeats it.
+     - None: the interface already makes every ``final_`` output 0 while final_valid is low, and the counter counts those bits. The counter row now repeats it.
      - Bench check of the outputs while final_valid is low; ``notage`` reads OVERRIDDEN by SNAPSHOT.
    * - E8
      - The plan's 686 ps for tage_* to the final registers leaves out the register's setup and the derate on the capture clock, and the new path from tage_valid into final_override had no figure.

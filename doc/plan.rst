@@ -183,7 +183,7 @@ Utilization is the area of the synthesized netlist's cells and macros over the a
      - Derivation
      - Value
    * - H\ :sub:`y`
-     - the 1.08 um core margin and a halo, a table of 68.16 um from y = 2.16 um, its upper halo, and a 2.16 um strip under the notch edge for the final_ pins (1.5 um of rows inside the core margin)
+     - the 1.08 um core margin and a halo, a table of 68.16 um from y = 2.16 um, its upper halo, and a 2.16 um strip under the notch edge for the ``final_`` pins (1.5 um of rows inside the core margin)
      - 73.98 um
    * - H
      - the west arm's tables from y = 75.60 um, the first grid point above H\ :sub:`y` and a halo, with a halo and the core margin above them
@@ -207,9 +207,9 @@ Regions
 ~~~~~~~
 
 - West arm: tables 1 and 2 against the west and north edges. The column between table 2 and the notch's vertical edge (15.12 um of rows) carries the fetch pins on the north edge.
-- South arm: tables 3, 4 and 5 on the south edge from the notch corner outward, the longest history furthest east, under the strip for the final_ pins. The scan ports are on the east edge.
-- Corner square (68.04 x 73.98 um): the chooser pair against the notch corner, the retire copy of the checkpoint at the west edge under table 1 with its pins facing east into the training logic, and the flush copy at the centre above the value strip with its pins facing west. The value capture and fold fill the strip along the south edge, where the value_ and flush_ pins are, and the retire, AHB-Lite, clock and reset pins are on the west edge below the retire copy.
-- Notch corner (68.04, 73.98): tage_ pins on the vertical inner edge and final_ pins on the horizontal one, both packed against the corner.
+- South arm: tables 3, 4 and 5 on the south edge from the notch corner outward, the longest history furthest east, under the strip for the ``final_`` pins. The scan ports are on the east edge.
+- Corner square (68.04 x 73.98 um): the chooser pair against the notch corner, the retire copy of the checkpoint at the west edge under table 1 with its pins facing east into the training logic, and the flush copy at the centre above the value strip with its pins facing west. The value capture and fold fill the strip along the south edge, where the ``value_`` and ``flush_`` pins are, and the retire, AHB-Lite, clock and reset pins are on the west edge below the retire copy.
+- Notch corner (68.04, 73.98): ``tage_`` pins on the vertical inner edge and ``final_`` pins on the horizontal one, both packed against the corner.
 
 Every macro keeps a 1.08 um halo. The banks of a pair face the channel, the upper and lower pair of a table are stacked without a halo between them, and the tables of an arm stand 2.16 um apart. Pins are placed by query on the port prefixes, on M4 on vertical edges and M5 on horizontal ones, with each pin shape wholly inside the die. The macros are fixed by the script, and the standard cells are placed by timing-driven global placement with no regions, so logic of one unit can sit away from its region where timing pulls it (for example table 5's hit registers near the select logic).
 
