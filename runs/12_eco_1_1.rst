@@ -41,7 +41,7 @@ The ECO stage of 1.0 (``flow/eco.tcl``) then ran unchanged in the ECO's folder, 
 Frozen figures
 --------------
 
-The targets were set in ``signoff/vbp_eco1.toml`` from the plan before the first sign-off run: the 32 cone cells and at most 16 repair cells, the 16 swept gates, no moved cell, and at most 200 rerouted nets.
+The targets were set in ``signoff/vbp_eco1.toml`` from the plan before the first whole sign-off run, and not moved after it: the 32 cone cells and at most 16 repair cells, the 16 swept gates, no moved cell, and at most 200 rerouted nets. By then the cone copy and the repair had run once (32 and 7 cells in their logs), and one ``--only lock,frozen`` run had checked the frozen items of the unrepaired database, before any goal was written.
 
 .. list-table::
    :header-rows: 1
