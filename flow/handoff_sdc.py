@@ -79,6 +79,35 @@ else:
 # The sign-off command's sdc.tcl is left out, and each port delay names its clock and reference pin in place of at_mean_arrival.
 with open(source) as file:
     lines = file.read().split("\n")
+
+# SPEED GRADE
+# A mode SDC may hold a table of grades, from "# SPEED GRADES" to "array set vbp_budget", with VBP_GRADE naming
+# one. The delivered file takes that grade's figures as numbers and leaves the table out.
+grade_figures = {}
+if "# SPEED GRADES" in lines:
+    first = lines.index("# SPEED GRADES")
+    last = next((index for index in range(first, len(lines)) if lines[index].startswith("array set vbp_budget")), None)
+    if last is None:
+        sys.exit(f"{source}: a grade table without 'array set vbp_budget'")
+    grade = os.environ.get("VBP_GRADE", "900")
+    for line in lines[first:last]:
+        match = re.fullmatch(r"\s*(\d+)\s+\{(.*)\}", line)
+        if match and match.group(1) == grade:
+            words = match.group(2).split()
+            grade_figures = dict(zip(words[0::2], words[1::2]))
+    if not grade_figures:
+        sys.exit(f"{source}: no speed grade {grade}")
+    lines[first:last + 1] = [f"# SPEED GRADE {grade} MHz",
+                             "# The clk_core period and the port budgets below are those of this grade."]
+
+def resolve(line):
+    def figure(match):
+        if match.group(1) not in grade_figures:
+            sys.exit(f"{source}: no figure {match.group(1)} in the speed grade")
+        return grade_figures[match.group(1)]
+    return re.sub(r"\$vbp_budget\((\w+)\)", figure, line)
+
+lines = [resolve(line) for line in lines]
 for corner in forms:
     words = {}
     where = f"at {corner}" if corner else "at every corner"
@@ -110,7 +139,8 @@ for corner in forms:
     ]
     text = re.sub(r"\n{3,}", "\n\n", "\n".join(written))
     path = target.replace("%", corner) if corner else mode_path
-    for leftover in (r"at_mean_arrival", r"mean_clock_arrival", r"\{\*\}", r"^\s*source\s"):
+    for leftover in (r"at_mean_arrival", r"mean_clock_arrival", r"\{\*\}", r"^\s*source\s", r"\$vbp_budget",
+                     r"VBP_GRADE"):
         if re.search(leftover, text, re.MULTILINE):
             sys.exit(f"{path} would still match '{leftover}'")
     with open(path, "w") as file:

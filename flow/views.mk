@@ -4,7 +4,7 @@ HANDOFF_DIR = $(BUILD_DIR)/handoff
 VIEW_CORNERS = $(CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 VIEW_MODES = func shift
 LIMITS = signoff/$(TOP).limits.toml
-VIEW_CONFIG = signoff/$(TOP).common.toml
+VIEW_CONFIG = signoff/$(TOP).common.toml signoff/$(TOP).900mhz.toml
 VIEW_FILES = flow/views.tcl flow/abstract.py flow/readback.tcl flow/clock_latency.tcl flow/handoff_sdc.py \
   flow/view_limits.py $(REPORT_FILES) $(FUNC_SDC) $(SHIFT_SDC) $(LIMITS) $(VIEW_CONFIG)
 
@@ -138,8 +138,8 @@ HANDOFF_BROKEN_DIR = $(BUILD_DIR)/handoff_broken
 
 handoff-sdc-selftest:
 	@mkdir -p $(HANDOFF_BROKEN_DIR)
-	sed 's/-max 445 \[get_ports fetch_\*\]$$/-max 450 [get_ports fetch_*]/' $(VIEWS_DIR)/$(TOP)_func_$(CORNER).sdc \
-	  > $(HANDOFF_BROKEN_DIR)/$(TOP)_func_$(CORNER).sdc
+	awk '/ -max [0-9]+ \[get_ports fetch_\*\]$$/ { sub(/-max [0-9]+/, "-max " $$(NF - 2) + 5) } { print }' \
+	  $(VIEWS_DIR)/$(TOP)_func_$(CORNER).sdc > $(HANDOFF_BROKEN_DIR)/$(TOP)_func_$(CORNER).sdc
 	@! cmp -s $(VIEWS_DIR)/$(TOP)_func_$(CORNER).sdc $(HANDOFF_BROKEN_DIR)/$(TOP)_func_$(CORNER).sdc \
 	  || { echo "handoff-sdc-selftest: no fetch budget to change"; exit 1; }
 	@if HANDOFF_MODE=func HANDOFF_CORNER=$(CORNER) HANDOFF_SDC=$(HANDOFF_BROKEN_DIR)/$(TOP)_func_$(CORNER).sdc \

@@ -127,4 +127,4 @@ Checks seen failing
 Not checked
 -----------
 
-The cone comparison proves nothing by itself for cones of over 16 leaves. Sign-off's ``equiv`` proved the final netlist equal to the resynthesized one, and ``rtl`` matched it to the patched RTL (1 of 10,002 points on random cycles). No bench run places a clear start exactly in t+3 of a block (E3). The DRC deck runs on 45 of the die's 225 windows of 10 um. Beyond the sign-off run's own draw, ``signoff run signoff/vbp_eco1.toml --only drc --seed N`` ran with N = 1 to 4 on eco1-dev and each passed (markers only in the rules that stock blocks break). Which windows each draw took, and so whether every new cell lay in one, was not determined: the window files hold the whole layout.
+The cone comparison proves nothing by itself for cones of over 16 leaves. Sign-off's ``equiv`` proved the final netlist equal to the resynthesized one, and ``rtl`` proved 10,001 of its 10,002 compare points of the final netlist equal to the patched RTL. The next state of history[4] was not proved, and rests on 64 random runs of 20,000 cycles with no difference, so that point is not a proof (the same holds on 1.0). No bench run places a clear start exactly in t+3 of a block (E3). The DRC deck runs on 45 of the die's 225 windows of 10 um. Beyond the sign-off run's own draw, ``signoff run signoff/vbp_eco1.toml --only drc --seed N`` ran with N = 1 to 4 on eco1-dev and each passed (markers only in the rules that stock blocks break). Which windows each draw took, and so whether every new cell lay in one, was not determined: the window files hold the whole layout.

@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["flow/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
@@ -20,17 +11,8 @@ stage = "layout"
 reason = "the chains are stitched on the placed database, and the RTL ties scan_out low"
 
 # PORT BUDGETS
-# The specification's table gives functional budgets only and leaves out the scan ports.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.555]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.555]
-
+# The specification's table gives functional budgets only and leaves out the scan ports. Their functional
+# budgets follow the speed grade.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]

@@ -1,4 +1,4 @@
-include = ["signoff/vbp.limits.toml", "signoff/vbp.common.toml"]
+include = ["signoff/vbp.limits.toml", "signoff/vbp.common.toml", "signoff/vbp.900mhz.toml"]
 design = "design.json"
 
 [vars]
