@@ -1,15 +1,17 @@
 THREADS ?= 8
 SIGNOFF := signoff run signoff/vbp.toml -j $(THREADS)
 SIGNOFF_ECO1 := signoff run signoff/vbp_eco1.toml -j $(THREADS)
+SIGNOFF_GRADE := signoff run signoff/vbp_1000.toml -j $(THREADS)
 
-.PHONY: all bench bench-eco1 model-test ci signoff
+.PHONY: all bench bench-eco1 bench-grade model-test ci signoff
 
-all: views eco1-views
+all: views eco1-views grade grade-abstract
 
 include flow/flow.mk
 include flow/eco.mk
 include flow/views.mk
 include flow/eco1.mk
+include flow/grade.mk
 include flow/checks.mk
 
 # FUNCTION
@@ -18,6 +20,9 @@ bench:
 
 bench-eco1: $(ECO1_SOURCE)/design.json
 	$(SIGNOFF_ECO1) --only lock,design,bench --out build/signoff-eco1-bench
+
+bench-grade: $(GRADE_SOURCE)/design.json
+	$(SIGNOFF_GRADE) --only lock,design,bench --out build/signoff-grade-bench
 
 model-test:
 	python3 -m pytest -q tests
@@ -30,12 +35,17 @@ ci: model-test
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck scan-shift checks-selftest
 	$(MAKE) bench-eco1
+	$(MAKE) bench-grade
+	$(MAKE) grade-global_place
+	$(SIGNOFF_GRADE) --early $(GRADE_DIR)/3_1_global_place.odb --out build/signoff-grade-early
+	$(MAKE) grade-check-floorplan
 
 # SIGN-OFF
-# Release 1.0 and the 1.1 ECO are signed off in turn. The own checks run even when the sign-off command
-# fails, and any failure fails the target.
-signoff: views eco1-views
+# Release 1.0, the 1.1 ECO and the 1.0 GHz grade are signed off in turn. The own checks run even when the
+# sign-off command fails, and any failure fails the target.
+signoff: views eco1-views grade grade-abstract
 	@status=0; \
 	$(SIGNOFF) || status=1; $(MAKE) -k checks || status=1; \
 	$(SIGNOFF_ECO1) || status=1; $(MAKE) -k checks-eco1 || status=1; \
+	$(SIGNOFF_GRADE) || status=1; $(MAKE) -k grade-checks || status=1; \
 	exit $$status

@@ -256,6 +256,61 @@ Budgets
 
 The placed design meets all of them with ideal clocks (``runs/01_size_and_floorplan.rst``).
 
+Speed grade of 1.0 GHz
+----------------------
+
+Release 2.0 is a second speed grade of release 1.1: clk_core at 1.000 GHz, the DDR5-8000 memory clock of 4.0 GHz divided by four, with the function of 1.1 and the outline, pins and supply straps of 1.0. hclk, the AHB-Lite budgets, shift mode, corners, OCV and uncertainty are unchanged. Each clk_core port budget keeps its share of the period, so the core's side of every port path shrinks in step with the block's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share of the period
+     - 900 MHz
+     - 1.0 GHz
+   * - tage_* inputs, final_* outputs
+     - 35%
+     - 390 ps
+     - 350 ps
+   * - fetch_* inputs
+     - 40%
+     - 445 ps
+     - 400 ps
+   * - retire_* inputs, clk_core scan chain ends
+     - 50%
+     - 555 ps
+     - 500 ps
+   * - value_*, flush_*, core_rst_n
+     - 55%
+     - 610 ps
+     - 550 ps
+
+The 900 MHz figures are rounded from the same shares of 1111 ps. Both grades' periods and budgets are one table in ``flow/func.sdc``, and ``VBP_GRADE`` picks a row. The flow takes the synthesis period from the same row, and ``flow/config_1000.mk`` holds the grade's other settings.
+
+The macro's dynamic power scales with its clock, so each macro is taken at 2 mW x 1000 / 900 = 2.22 mW for static IR drop. The logic's power grows by the same factor, and the drop with it. At 1.0 GHz the budgets of the table above become:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS, 1.0 GHz
+   * - Clock period less setup uncertainty
+     - 1000 - 35 = 965 ps
+   * - tage_* input to the final registers
+     - 965 - 350 = 615 ps, less setup and derates as at 900 MHz
+   * - Final registers to final_* output
+     - 965 - 350 = 615 ps
+   * - t+1: fetch registers to a bank's read address
+     - about 910 ps, less any clock lead of the macro
+   * - t+2: macro clock to the hit registers
+     - about 725 ps
+   * - value_* input to the capture registers
+     - 965 - 550 = 415 ps
+
+Every register path loses the full 111 ps, and an input path loses the period's cut less the budget's (51 ps for value feed, flush and reset, 56 ps for retire, 66 ps for fetch, 71 ps for TAGE). ``runs/14_grade_study.rst`` times the routed 1.1 layout under these constraints and groups its paths by class.
+
+The outline of 1.0 is kept, so utilization is not a target for the grade. It follows from the grade's netlist over the same L (``runs/15_grade_1000.rst``).
+
 RTL freeze
 ----------
 

@@ -7,7 +7,8 @@ export CORNER = SS
 # The first flavour gives the flops, tie cells and buffers.
 export VT_FLAVOURS = LVT RVT SLVT
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1*
-export CLOCK_PS = 1111
+export CLOCK_PS = $(GRADE_PERIOD_PS)
+export ABC_DELAY_PS = $(CLOCK_PS)
 export ABC_DRIVER = BUFx2_ASAP7_75t_L
 export ABC_LOAD_FF = 3.9
 export TIE_HIGH = TIEHIx1_ASAP7_75t_L H
@@ -17,6 +18,7 @@ export PASS_BUFFER = BUFx2_ASAP7_75t_L A Y
 # FLOORPLAN
 export SITE = asap7sc7p5t
 export UTILIZATION = 0.52
+export NOTCH_CORNER_X =
 export MACRO = fakeregfile_128x64
 export MACRO_HALO = 1.08
 export BOX_AREA_MAX = 22000
@@ -100,6 +102,7 @@ export FILL_CELLS = DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*
 # Tcl file of clock edits, such as insert_buffer or replace_cell on a clock net.
 export ECO_SETUP_MARGIN_PS = 0
 export ECO_HOLD_MARGIN_PS = 5
+export ECO_SDC =
 export ECO_SLEW_PS =
 export ECO_CLOCK_FIXES =
 export ECO_ROUTE_ROUNDS = 3

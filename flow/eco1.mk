@@ -59,11 +59,6 @@ $(ECO1_DIR)/5_2_detail_route.odb: $(ECO1_DIR)/cones.stamp $(BUILD_DIR)/6_final.o
 
 # REPAIR AND ROUTE
 # The ECO stage of 1.0 runs unchanged on the patched database, in the ECO's own folder.
-$(ECO1_DIR)/func_model.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	grep -v "^set_driving_cell" $< > $@
-	grep "^set_driving_cell" $< | sed 's/\[all_inputs\]/[get_ports {clk_core hclk}]/' >> $@
-
 $(ECO1_DIR)/eco.stamp: $(ECO1_DIR)/5_2_detail_route.odb $(ECO1_DIR)/func_model.sdc FORCE
 	$(call stamp,$(ECO1_DIR)/5_2_detail_route.odb $(ECO1_DIR)/func_model.sdc flow/eco.tcl flow/corners.tcl \
 	  $(TIMING_FILES),$(ECO1_VARS))

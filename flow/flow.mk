@@ -2,7 +2,19 @@ THREADS ?= 8
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/vbp
 
-include flow/config.mk
+# SPEED GRADE
+# The clk_core period comes from the grade table of the functional constraints, and a grade other than
+# 900 MHz has a settings file of its own that overrides the common one.
+VBP_GRADE ?= 900
+export VBP_GRADE
+grade_period = $(shell awk -v grade=$(1) '$$1 == grade && $$2 == "{period" { print $$3 }' flow/func.sdc)
+GRADE_PERIOD_PS := $(call grade_period,$(VBP_GRADE))
+ifeq ($(GRADE_PERIOD_PS),)
+$(error flow/func.sdc has no speed grade $(VBP_GRADE))
+endif
+GRADE_SETTINGS = flow/config.mk $(if $(filter-out 900,$(VBP_GRADE)),flow/config_$(VBP_GRADE).mk)
+
+include $(GRADE_SETTINGS)
 
 export THREADS
 export BUILD_DIR
@@ -47,7 +59,7 @@ LIB_VARS = VT_FLAVOURS CORNER MACRO PLATFORM_DIR
 FORCE:
 
 # SYNTHESIS
-SYNTH_VARS = $(LIB_VARS) TOP DONT_USE CLOCK_PS ABC_DRIVER ABC_LOAD_FF TIE_HIGH TIE_LOW PASS_BUFFER RTL_FILES
+SYNTH_VARS = $(LIB_VARS) TOP DONT_USE CLOCK_PS ABC_DELAY_PS ABC_DRIVER ABC_LOAD_FF TIE_HIGH TIE_LOW PASS_BUFFER RTL_FILES
 
 $(BUILD_DIR)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(DESIGN_JSON) flow/synth.tcl,$(SYNTH_VARS))
@@ -59,7 +71,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.stamp $(LIBS)
 synth: $(BUILD_DIR)/1_synth.v
 
 # FLOORPLAN
-FLOORPLAN_VARS = $(LIB_VARS) SITE UTILIZATION BOX_AREA_MAX MACRO_HALO CHANNEL_ROWS FINAL_STRIP SCAN_STRIP VALUE_STRIP COLUMN_MIN \
+FLOORPLAN_VARS = $(LIB_VARS) SITE UTILIZATION NOTCH_CORNER_X BOX_AREA_MAX MACRO_HALO CHANNEL_ROWS FINAL_STRIP SCAN_STRIP VALUE_STRIP COLUMN_MIN \
   PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PITCH_TRACKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
@@ -108,7 +120,7 @@ scan: $(BUILD_DIR)/2_4_scan.odb
 
 # TIMING SETUP
 TIMING_FILES = flow/libraries.tcl flow/timing_setup.tcl flow/timing_check.tcl $(FUNC_SDC)
-TIMING_VARS = $(LIB_VARS) DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+TIMING_VARS = $(LIB_VARS) VBP_GRADE DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
 # A warning that an SDC name matches nothing stops the flow.
 define sdc_check
@@ -167,7 +179,7 @@ place: $(BUILD_DIR)/3_4_placed_timing.rpt
 ci-place: $(BUILD_DIR)/3_1_global_place.odb
 
 check-floorplan: $(BUILD_DIR)/3_1_global_place.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py
+	FLOW_SETTINGS="$(GRADE_SETTINGS)" $(OPENROAD_PYTHON) scripts/check_floorplan.py
 
 # CORNERS
 # The slow corner's lists above serve synthesis and placement; the fast and typical ones follow their names.

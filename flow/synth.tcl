@@ -38,7 +38,7 @@ set liberty {}
 foreach lib $::env(LOGIC_LIBS) {
   lappend liberty -liberty $lib
 }
-abc -D $::env(CLOCK_PS) {*}$liberty {*}$dont_use -constr $constraints
+abc -D $::env(ABC_DELAY_PS) {*}$liberty {*}$dont_use -constr $constraints
 setundef -zero
 
 # CLEANUP

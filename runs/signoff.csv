@@ -16,6 +16,23 @@ vbp,setup_slack_ns,0.035488
 vbp,synth_cells,10536
 vbp,timed_endpoints,12118
 vbp,wire_length_um,147042
+vbp_1000,bench_fetch_to_final_cycles,5
+vbp_1000,bench_flush_to_prediction_cycles,2
+vbp_1000,bench_predictions_per_kcycle,1000
+vbp_1000,bench_trained_blocks_per_kcycle,1000
+vbp_1000,cell_area_um2,1976.71
+vbp_1000,core_area_um2,20943.6
+vbp_1000,die_area_um2,21573.4
+vbp_1000,excepted_endpoints,880
+vbp_1000,exceptions,12
+vbp_1000,hold_slack_ns,0.007243
+vbp_1000,max_delays_ns,1
+vbp_1000,period_ns,1
+vbp_1000,power_mw,89.256
+vbp_1000,setup_slack_ns,0.032465
+vbp_1000,synth_cells,10537
+vbp_1000,timed_endpoints,12118
+vbp_1000,wire_length_um,147054
 vbp_eco1,bench_fetch_to_final_cycles,5
 vbp_eco1,bench_flush_to_prediction_cycles,2
 vbp_eco1,bench_predictions_per_kcycle,1000

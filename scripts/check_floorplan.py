@@ -33,24 +33,26 @@ def stop(message):
 
 
 # SETTINGS
+# A later file of the list overrides an earlier one, as make reads them.
 settings = {}
-try:
-    lines = open(settings_file).read().splitlines()
-except OSError as error:
-    stop(f"cannot read {settings_file}: {error}")
-for number, line in enumerate(lines, 1):
-    if not line.strip() or line.lstrip().startswith("#"):
-        continue
-    found = re.fullmatch(r"export ([A-Z_0-9]+) =\s*(.*)", line)
-    if not found:
-        stop(f"{settings_file}:{number} is not a setting: {line}")
-    settings[found.group(1)] = found.group(2).strip()
+for path in settings_file.split():
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        stop(f"cannot read {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        found = re.fullmatch(r"export ([A-Z_0-9]+) =\s*(.*)", line)
+        if not found:
+            stop(f"{path}:{number} is not a setting: {line}")
+        settings[found.group(1)] = found.group(2).strip()
 for key in ("UTILIZATION", "BOX_AREA_MAX", "MACRO", "MACRO_HALO", "CHANNEL_ROWS", "SCAN_CHAINS", "SCAN_CORE_CHAINS",
             "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "TOP_SUPPLY_LAYER", "PIN_LAYER_HORIZONTAL", "PIN_LAYER_VERTICAL"):
     if key not in settings:
         stop(f"{settings_file} has no {key}")
 try:
-    target = float(settings["UTILIZATION"])
+    target = float(settings["UTILIZATION"]) if settings["UTILIZATION"] else None
     halo = float(settings["MACRO_HALO"])
     box_limit = float(settings["BOX_AREA_MAX"])
     channel_rows = float(settings["CHANNEL_ROWS"])
@@ -103,10 +105,15 @@ if len(points) > 1 and points[0] == points[-1]:
 outline_area = abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
 cell_area = sum(inst.getMaster().getArea() for inst in block.getInsts()) / dbu**2
 utilization = cell_area / outline_area
-print(f"utilization: {100 * utilization:.2f}% of the L ({outline_area:.1f} um2, {len(points)} corners), "
-      f"target {100 * target:.0f}%")
-if abs(utilization - target) > 0.01:
-    open_item("floorplan_utilization", f"utilization {100 * utilization:.2f}% lies beyond {100 * target:.0f} +- 1 points")
+if target is None:
+    print(f"utilization: {100 * utilization:.2f}% of the L ({outline_area:.1f} um2, {len(points)} corners), "
+          f"in a fixed outline with no target")
+else:
+    print(f"utilization: {100 * utilization:.2f}% of the L ({outline_area:.1f} um2, {len(points)} corners), "
+          f"target {100 * target:.0f}%")
+if target is not None and abs(utilization - target) > 0.01:
+    open_item("floorplan_utilization",
+              f"utilization {100 * utilization:.2f}% lies beyond {100 * target:.0f} +- 1 points")
 if len(points) != 6:
     miss(f"the outline has {len(points)} corners, not the L's 6")
 box = block.getDieArea()

@@ -4,8 +4,13 @@ import subprocess
 import sys
 from pathlib import Path
 
-copy = Path(sys.argv[1])
-patches = sys.argv[2:]
+arguments = sys.argv[1:]
+period_ps = None
+if arguments[:1] == ["--period-ps"]:
+    period_ps = float(arguments[1])
+    arguments = arguments[2:]
+copy = Path(arguments[0])
+patches = arguments[1:]
 
 # COPY AND PATCH
 if copy.exists():
@@ -34,7 +39,11 @@ design["model"] = prefix + design["model"]
 bench = design["bench"]
 bench["files"] = [prefix + name for name in bench["files"]]
 bench["data"] = [prefix + name for name in bench["data"]]
-bench["plusargs"] = [f"{arguments} +cases={prefix}tests/cases" for arguments in bench["plusargs"]]
+bench["plusargs"] = [f"{words} +cases={prefix}tests/cases" for words in bench["plusargs"]]
+# A speed grade gives clk_core its own period, which the bench also runs at.
+if period_ps is not None:
+    clock = next(clock for clock in design["clocks"] if clock["port"] == "clk_core")
+    clock["period_ns"] = clock["target_ns"] = period_ps / 1000
 with open(copy / "design.json", "w") as file:
     json.dump(design, file, indent=2)
     file.write("\n")

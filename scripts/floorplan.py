@@ -10,7 +10,8 @@ from openroad import Design, Tech
 setting = os.environ.get
 build = setting("BUILD_DIR")
 top = setting("TOP")
-utilization = float(setting("UTILIZATION"))
+utilization = float(setting("UTILIZATION") or 0)
+fixed_corner_x = setting("NOTCH_CORNER_X")
 halo = float(setting("MACRO_HALO"))
 macro_name = setting("MACRO")
 
@@ -116,8 +117,11 @@ corner_y = up(south_lower + table_height + halo + final_strip, grid)
 west_lower = up(corner_y + halo, y_grid)
 height = up(west_lower + table_height + halo + core_space, grid)
 south_arm = halo + 3 * pair_width + 2 * gap + halo + scan_strip + core_space
-target_area = (cell_area + macro_area) / utilization
-corner_x = snap((target_area - south_arm * corner_y) / height, grid)
+if fixed_corner_x:
+    corner_x = float(fixed_corner_x)
+else:
+    target_area = (cell_area + macro_area) / utilization
+    corner_x = snap((target_area - south_arm * corner_y) / height, grid)
 width = up(corner_x + south_arm, grid)
 west_tables = core_space + halo + 2 * pair_width + gap + halo
 if corner_x - west_tables < column_min - 1e-6:
@@ -143,8 +147,10 @@ design.evalTclString(f"source {setting('PLATFORM_DIR')}/openRoad/make_tracks.tcl
 print(f"FLOORPLAN outline {width:.2f} x {height:.2f} um, box {box_area:.0f} um2, notch corner "
       f"({corner_x:.2f}, {corner_y:.2f}), notch {notch_share:.1f}% of the box")
 print(f"FLOORPLAN cells {cell_area:.1f} um2, macros {len(macros)} x {macro_width * macro_height:.1f} um2, "
-      f"L {outline_area:.1f} um2, utilization {achieved:.2f}% against {100 * utilization:.0f}%")
-if abs(achieved - 100 * utilization) > 1.0:
+      f"L {outline_area:.1f} um2, utilization {achieved:.2f}% "
+      + (f"with the notch corner fixed at x = {corner_x:.2f} um" if fixed_corner_x
+         else f"against {100 * utilization:.0f}%"))
+if not fixed_corner_x and abs(achieved - 100 * utilization) > 1.0:
     fail(f"utilization {achieved:.2f}% is outside {100 * utilization:.0f} +- 1%")
 if box_area > float(setting("BOX_AREA_MAX")):
     fail(f"the box of {box_area:.0f} um2 exceeds {setting('BOX_AREA_MAX')} um2")
