@@ -3,7 +3,54 @@ Integration
 
 VBP reaches core assembly as one flat hard block, ``vbp``, in ASAP7. Its outline is an L that wraps the north-east notch where TAGE sits, and it holds 24 fakeregfile_128x64 macros. Signals use M1 to M7, and the supply comes in on M8 and M9. Its ports and registers are specified in the interface specification (``interface.rst``) and its structure in the plan (``plan.rst``). These notes give what the core needs to place, connect, clock and time the block.
 
-Release 1.1 is the current one. It changes one rule at the ports: when tage_valid is low in t+4, every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken (``interface.rst``, Prediction). tage_valid may therefore be low in t+4 of a block in 1.1. Nothing else changes at the ports. The change was made as an ECO on the routed 1.0 layout (``runs/12_eco_1_1.rst``): 39 cells added, 16 removed, no cell moved, pins, outline and clock tree unchanged, and the abstract is the same file as 1.0's. The 1.1 views also fix three faults of the 1.0 views (H1 to H3 in ``design_review.rst``), described below.
+The block comes in two speed grades with one function and one abstract: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (release 2.0, the current one). Release 1.1 changed one rule at the ports: when tage_valid is low in t+4, every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken (``interface.rst``, Prediction). tage_valid may therefore be low in t+4 of a block in 1.1. Nothing else changes at the ports. The change was made as an ECO on the routed 1.0 layout (``runs/12_eco_1_1.rst``): 39 cells added, 16 removed, no cell moved, pins, outline and clock tree unchanged, and the abstract is the same file as 1.0's. The 1.1 views also fix three faults of the 1.0 views (H1 to H3 in ``design_review.rst``), described below.
+
+Speed grade of 1.0 GHz
+----------------------
+
+Release 2.0 is release 1.1 at a clk_core of 1.000 GHz, laid out anew in the same outline (``runs/15_grade_1000.rst``). It drops into the place of 1.0 and 1.1: its ``vbp.lef`` is the same file as 1.0's (``make grade-abstract`` diffs them), so outline, notch, pins, clock entry pins and supply straps are unchanged, and so are the chain lengths and the scan ports. Its function is that of 1.1. Only timing differs. ``make grade`` writes its views into ``build/vbp_1000/views/``, with the same files as 1.1's, and they are read back in the same way.
+
+What differs for the integrator:
+
+- The SDC files give clk_core a period of 1000 ps and the grade's budgets: 350 ps for ``tage_*`` and ``final_*``, 400 ps for ``fetch_*``, 500 ps for ``retire_*`` and the clk_core scan chain ends, 550 ps for ``value_*``, ``flush_*`` and ``core_rst_n``. hclk, the AHB-Lite budgets and shift mode are unchanged.
+- The Liberty models, netlist, SPEF and macro clock arrivals describe the new layout. The file of each mode (``vbp_func.sdc``, ``vbp_shift.sdc``) is written, since one register per clock follows sign-off's reference within 0.344 ps at SS, TT and FF.
+- The chains have the same lengths, but the flops of each chain are those of the new placement.
+- For static IR drop each macro is taken at 2.22 mW, 2 mW scaled to 1.0 GHz.
+
+The clock figures and the port slacks under the model's constraints (``summary.txt`` of run grade-2, against run eco1-dev of 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1, 1.111 ns
+     - Grade, 1.000 ns
+   * - clk_core mean flop arrival, SS / TT / FF
+     - 256.4 / 193.2 / 157.6 ps
+     - 257.6 / 194.6 / 159.1 ps
+   * - clk_core insertion, SS / TT / FF
+     - 261.9 / 197.8 / 161.9 ps
+     - 265.9 / 202.3 / 166.5 ps
+   * - clk_core skew over flops and macro pins, SS / TT / FF
+     - 31.2 / 26.6 / 24.6 ps
+     - 31.0 / 29.2 / 27.9 ps
+   * - hclk mean arrival, SS / TT / FF
+     - 130.0 / 96.9 / 78.0 ps
+     - 127.5 / 94.9 / 76.3 ps
+   * - Setup slack at SS: tage_*, final_*, fetch_*, retire_*
+     - 258.8, 503.4, 323.5, 284.7 ps
+     - 269.5, 335.8, 349.5, 250.6 ps
+   * - Setup slack at SS: value_*, flush_*, core_rst_n
+     - 128.4, 229.0, 59.2 ps
+     - 81.1, 174.4, 42.4 ps
+   * - Hold slack at FF: tage_*, fetch_*, retire_*, value_*, flush_*
+     - 31.4, 9.7, 12.2, 14.9, 15.8 ps
+     - 12.7, 5.1, 8.6, 15.9, 16.1 ps
+   * - Worst hold slack of the block at FF, func and shift
+     - 8.2 and 9.1 ps
+     - 5.1 and 5.1 ps
+
+The grade's worst hold at FF under the model's constraints is 5.1 ps (``fetch_*``), the flow's own margin, so the core's hold margin on the fetch ports must come from its own side. Sign-off, with the drivers on the inputs, gives 7.2 ps at FF. The grade's port paths carry the same OCV losses as 1.1's, so the model-against-flat table below holds for its ports in kind, though it was measured on 1.1.
 
 Views
 -----

@@ -14,7 +14,7 @@ Clocks and resets
      - Description
    * - clk_core
      - in
-     - 900 MHz (1.111 ns). Every port below except ``ahb_*`` and ``hresetn`` is synchronous to it.
+     - 900 MHz (1.111 ns) in releases 1.0 and 1.1, 1.0 GHz (1.000 ns) in release 2.0. Every port below except ``ahb_*`` and ``hresetn`` is synchronous to it.
    * - hclk
      - in
      - 400 MHz (2.5 ns) AHB-Lite clock, asynchronous to clk_core.
@@ -425,53 +425,53 @@ scan_en shifts the 12 chains and turns on every clock gate. test_mode holds ever
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the registers.
+Budgets count from the mean clock arrival at the registers. At 1.0 GHz each clk_core budget keeps its share of the period.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay (max)
-     - Output delay (max)
+     - Input delay (max), 900 MHz and 1.0 GHz
+     - Output delay (max), 900 MHz and 1.0 GHz
    * - tage_*
      - clk_core
-     - 390 ps
+     - 390 ps, 350 ps
      - 
    * - final_*
      - clk_core
      - 
-     - 390 ps
+     - 390 ps, 350 ps
    * - fetch_*
      - clk_core
-     - 445 ps
+     - 445 ps, 400 ps
      - 
    * - retire_*
      - clk_core
-     - 555 ps
+     - 555 ps, 500 ps
      - 
    * - value_*, flush_*
      - clk_core
-     - 610 ps
+     - 610 ps, 550 ps
      - 
    * - core_rst_n
      - clk_core
-     - 610 ps
+     - 610 ps, 550 ps
      - 
    * - ahb_*, hresetn
      - hclk
      - 1.0 ns
      - 1.0 ns
    * - scan_in, scan_out (func)
-     - clk_core
-     - 555 ps
-     - 555 ps
+     - clk_core for chains 0 to 10, hclk for chain 11
+     - 555 ps, and 500 ps for chains 0 to 10 at 1.0 GHz
+     - 555 ps, and 500 ps for chains 0 to 10 at 1.0 GHz
    * - scan_in, scan_out (shift)
      - clk_core for chains 0 to 10, hclk for chain 11, both at 10 ns
      - 2.5 ns
      - 2.5 ns
 
-In 1.1 tage_valid feeds final_override as well as final_taken. Of the 686 ps between the tage_* budget and the capture edge less setup uncertainty, the path from tage_valid through the select into final_taken uses 365 ps of logic after the port buffer and 26.5 ps of setup, and leaves 253.5 ps of slack at SS with 5% OCV. The path into final_override leaves 436.6 ps and tage_taken into final_taken 298.9 ps (run eco1-dev, ``runs/12_eco_1_1.rst``). Under the model's constraints, with no driver on the port, the smallest tage_* setup slack is 258.8 ps in 1.1 and was 334.8 ps in 1.0.
+In 1.1 tage_valid feeds final_override as well as final_taken. Of the 686 ps between the tage_* budget and the capture edge less setup uncertainty, the path from tage_valid through the select into final_taken uses 365 ps of logic after the port buffer and 26.5 ps of setup, and leaves 253.5 ps of slack at SS with 5% OCV. The path into final_override leaves 436.6 ps and tage_taken into final_taken 298.9 ps (run eco1-dev, ``runs/12_eco_1_1.rst``). Under the model's constraints, with no driver on the port, the smallest tage_* setup slack is 258.8 ps in 1.1, was 334.8 ps in 1.0, and is 269.5 ps at 1.0 GHz with 615 ps between the budget and the edge (run grade-2, ``runs/15_grade_1000.rst``).
 
 Minimum delays are 0. In shift mode the functional ports keep their functional delays against the 10 ns clocks. The reset controller of the core sits across the core like the flush source, so core_rst_n gets the flush budget. The scan budgets give the tester a quarter of the shift period on each side.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, in order. Timing is at SS in func mode, setup WNS and TNS in ps, hold at FF in ps, from signoff where the run reached it and from the flow's report otherwise. Area is standard-cell area in um2 without taps and fill.
+Every run that decided something, in order. Timing is at SS in func mode, setup WNS and TNS in ps, hold at FF in ps, from signoff where the run reached it and from the flow's report otherwise. Rows from grade-study on are timed at the 1.0 GHz grade's 1.000 ns, the others at 1.111 ns. Area is standard-cell area in um2 without taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -266,3 +266,33 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 1973
      - 13_release_1_1
+   * - grade-study (routed 1.1 under the 1.000 ns constraints)
+     - 5
+     - timing study, 3 endpoints failing
+     - -55.6
+     - -111.5
+     - 
+     - 
+     - 
+     - 1973
+     - 14_grade_study
+   * - grade-1 (1.0 GHz grade, first run)
+     - 5
+     - routed ECO, views stopped on an SDC variable
+     - +31.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 
+     - 15_grade_1000
+   * - grade-2 (1.0 GHz grade, ECO on the model's constraints)
+     - 5
+     - whole sign-off of vbp_1000, SIGNOFF PASS
+     - +32.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 1977
+     - 15_grade_1000

@@ -1,10 +1,20 @@
 # Baikonur-VBP
 
-Baikonur-VBP is a value-correlated branch predictor that sits beside a server core's TAGE predictor. Every 900 MHz clk_core cycle it looks up one 64-byte fetch block with up to two conditional branches in five tagged tables, indexed by hashes of the block address and a 48-bit history of load and compare values, and a chooser takes its direction or TAGE's at the override stage. Every cycle it trains on one retired block. It is one flat ASAP7 block, `vbp`, with 24 fakeregfile_128x64 two-port macros in an L-shaped outline of 147.42 x 146.34 um around TAGE, and an AHB-Lite port on a 400 MHz hclk for its enable, hash seeds, table clear and event counters.
+Baikonur-VBP is a value-correlated branch predictor that sits beside a server core's TAGE predictor. Every clk_core cycle it looks up one 64-byte fetch block with up to two conditional branches in five tagged tables, indexed by hashes of the block address and a 48-bit history of load and compare values, and a chooser takes its direction or TAGE's at the override stage. Every cycle it trains on one retired block. It comes in two speed grades with the same function, outline and pins: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (release 2.0). It is one flat ASAP7 block, `vbp`, with 24 fakeregfile_128x64 two-port macros in an L-shaped outline of 147.42 x 146.34 um around TAGE, and an AHB-Lite port on a 400 MHz hclk for its enable, hash seeds, table clear and event counters.
 
-![Routed layout of release 1.1 (run eco1-dev): the L outline with the notch for TAGE, the 24 macros labelled by table and bank, and the standard cells coloured by the unit of the registers they feed, with the clock tree and hold buffers in their own colours; wires, taps and fill are not drawn](runs/layout.png)
+![Routed layout of release 2.0, the 1.0 GHz grade (run grade-2): the L outline with the notch for TAGE, the 24 macros labelled by table and bank, and the standard cells coloured by the unit of the registers they feed, with the clock tree and hold buffers in their own colours; wires, taps and fill are not drawn](runs/layout_1000.png)
 
-Release 1.1 is the current one. When TAGE gives no answer for a block (tage_valid low in t+4), every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken. It was made as an ECO on the signed-off 1.0 layout, and its hand-off views fix three faults of 1.0's. Release 1.1 is signed off: `make signoff` from a clean checkout of its release commit d420e3f gave SIGNOFF PASS for both configurations, `vbp` (1.0) and `vbp_eco1` (1.1), with the project's own checks passing on both databases, and `signoff run --release` passed on both (`runs/13_release_1_1.rst`). Nothing is open in `signoff/pending`.
+The picture of release 1.1 (run eco1-dev) is `runs/layout.png`. Both are written by `flow/layout_picture.py` in the GDS step.
+
+Release 2.0 is the current one: the function of release 1.1 with clk_core at 1.000 GHz, the DDR5-8000 memory clock divided by four, laid out anew in the outline, pins and supply straps of 1.0. Its development run grade-2 gave SIGNOFF PASS for `signoff/vbp_1000.toml` with the project's own checks passing, and `make` still builds releases 1.0 and 1.1 with the same DEF and netlist as their release runs. The clean-checkout release run is recorded in `runs/16_release_2_0.rst`. Nothing is open in `signoff/pending`.
+
+Release 1.1 changed one rule at the ports: when TAGE gives no answer for a block (tage_valid low in t+4), every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken. It was made as an ECO on the signed-off 1.0 layout, and its hand-off views fix three faults of 1.0's. `make signoff` from a clean checkout of its release commit d420e3f gave SIGNOFF PASS for `vbp` (1.0) and `vbp_eco1` (1.1), and `signoff run --release` passed on both (`runs/13_release_1_1.rst`).
+
+## Release 2.0
+
+The grade is built by `make grade` into `build/vbp_1000/` from the sources patched as for 1.1, by the same flow scripts. `VBP_GRADE=1000` picks the grade's row of the one table of clk_core periods and port budgets in `flow/func.sdc` (1.000 ns, with 350 ps for TAGE and final, 400 ps for fetch, 500 ps for retire and 550 ps for value feed, flush and reset), for every flow stage and in the configuration's modes, and synthesis takes its period from the same row. `flow/config_1000.mk` holds the grade's own settings: an ABC target of 800 ps, the notch corner of 1.0 in place of a utilization target, and a routed ECO against the timing model's constraints with an 8 ps hold margin. The configuration `signoff/vbp_1000.toml` includes the locked `signoff/vbp_1000.limits.toml` and runs every check as for 1.0. The RTL, the bench and the cycle bounds are those of 1.1, since no path needed an RTL change.
+
+The study of the routed 1.1 layout under the grade's constraints (`runs/14_grade_study.rst`) found one failing class, the event counters' carry chain (-55.6 ps on 3 endpoints), with the reset fan-out from core_rst_n and the hash to the read clock gates within 6 ps of failing. The first run of the grade met timing at every stage, and its view step stopped on a Tcl variable of the SDC. The second, with that fixed and the ECO on the model's constraints, was signed off at +32.5 ps of setup slack at SS, the reset fan-out being the worst path (`runs/15_grade_1000.rst`). Its LEF abstract equals that of 1.0, which `make` checks by a diff, and only timing differs in its views (`doc/integration.rst`).
 
 ## Release 1.1
 
@@ -15,6 +25,33 @@ The 1.1 views fix H1 to H3: self-contained SDC files that reproduce sign-off's p
 ## Release 1.0
 
 Release 1.0 is commit fbf8d8f. Its clean `make signoff` ended `SIGNOFF PASS vbp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the four-state run, scan shift, clock report, cell report and read-back self-test passing, and `signoff run signoff/vbp.toml --release` on the same build ended with the same line. Every target in its table below was met. The current rules still build its layout unchanged in `build/vbp/` (the same DEF and netlist), and build its views there by the 1.1 view rules (per-corner SDC files only, since no single register serves every corner on that layout). The views as delivered with 1.0 come from a checkout of fbf8d8f.
+
+## Targets of release 2.0
+
+Figures are from run grade-2 (`runs/15_grade_1000.rst`: `signoff run signoff/vbp_1000.toml --record` and `make grade-checks` on `build/vbp_1000`). Figures that rest on the macro's typical-only view are estimates.
+
+| Target | Specification | Measured, 2.0 | Source |
+|---|---|---|---|
+| Predictions per 1000 cycles | at least 1000 | 1000 | bench `workload` at 1.000 ns |
+| Trained blocks per 1000 cycles | at least 1000 | 1000 | bench `workload` |
+| Fetch to final direction | at most 5 cycles | 5 | bench `workload` |
+| Flush to first prediction with the restored history | at most 4 cycles | 2 | bench `workload` |
+| Setup slack, SS, 1.000 ns, 5% OCV, func and shift | at least 0 | +32.5 ps func, +822.2 ps shift (estimate) | signoff slack |
+| Hold slack, SS and FF, func and shift | at least 0 | +13.7 ps at SS, +7.2 ps at FF (estimate) | signoff slack |
+| Hold slack at FF under the model's constraints | at least the flow's 5 ps | 5.1 ps func and shift | `TIMING views` in `summary.txt` |
+| Hand-off SDC port slacks against sign-off | within 1 ps | 0.001 ps per corner, 0.344 ps for the file of each mode | `make handoff-sdc-check`, `make handoff-mode-sdc-check` |
+| clk_core skew over flops and the 48 macro clock pins | at most 80 ps | 31.0 ps at SS, 27.9 ps at FF (estimate) | `scripts/clock_report.py` |
+| clk_core insertion delay | at most 350 ps | 265.9 ps at SS, 166.5 ps at FF | `scripts/clock_report.py` |
+| Hold buffers | under 10% of cell area | 3.75% | `scripts/cell_report.py` |
+| SLVT cells | at most 25% | 3.38%, leakage 3.109 mW at TT as in 1.1 | `scripts/cell_report.py`, signoff power |
+| Static IR drop per rail, 2.22 mW per macro | at most 3% | VDD 1.30%, VSS 1.45% (estimate) | signoff ir |
+| Slew, capacitance, fanout | Liberty limits | met, worst slew 0.189 ns against 0.32 | signoff electrical |
+| DRC, LVS, routing | clean | clean (DRC on 45 of 225 windows) | signoff drc, lvs, routing |
+| Bounding box | at most 22,000 um2, the outline of 1.0 | 21,573 um2, LEF equal to 1.0's | signoff goals, `make grade-abstract` |
+| Utilization over the L | reported, not held | 51.98% at the floorplan, 55.08% placed | `scripts/check_floorplan.py`, `scripts/cell_report.py` |
+| Placed standard cells | at most 24,000 | 13,149 | `scripts/cell_report.py` |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | signoff mutants |
+| Line and branch coverage | 90% | 100%, 100% | signoff coverage |
 
 ## Targets of release 1.1
 
@@ -77,7 +114,16 @@ Closed: the specification, reference model, RTL and self-checking testbench; mut
 
 Closed for 1.1: the change request with its review (E1 to E9), the RTL and test patches, the cone-copy ECO with its own sign-off configuration, and the hand-off faults H1 to H3.
 
-Limits that remain: the macro has a typical-only timing view and states no internal clock delay, so every figure that rests on it is an estimate; the GDS holds empty macro cells, which core assembly must merge or keep as black boxes; the port timing models are nominal, because the model writer drops the OCV derates; DRC runs on 45 of the 225 windows that the sign-off command draws; no bench run places a clear start exactly in t+3 of a block (review E3).
+Closed for 2.0: the study of 1.1 at 1.000 ns, the grade's constraints from the same table as 1.0's, its full implementation in the outline of 1.0 with its own sign-off configuration and views, and the grade in `make signoff` and CI.
+
+Limits that remain, for every configuration unless named:
+
+- The macro has a typical-only timing view and states no internal clock delay, so every figure that rests on it is an estimate.
+- The GDS holds empty macro cells, which core assembly must merge or keep as black boxes.
+- The port timing models are nominal, because the model writer drops the OCV derates.
+- DRC runs on 45 of the 225 windows that the sign-off command draws.
+- Sign-off's `rtl` check is not a full proof on 1.0 and 1.1. It proved 10,001 of its 10,002 compare points, and the next state of history[4] rests on 64 random runs of 20,000 cycles with no difference. On the grade's netlist (run grade-2) it proved every point, but a proof of one netlist says nothing of another.
+- No bench run places a clear start exactly in t+3 of a block (review E3).
 
 ## Tools
 
@@ -87,13 +133,15 @@ The project needs `signoff` (the sign-off command installed on the build machine
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, and the own checks' self-tests |
-| `make` | Every result: synthesis to GDS of 1.0, the 1.1 ECO, and the hand-off views of both in `build/vbp/views/` and `build/vbp_eco1/views/` (`doc/integration.rst`) |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks' self-tests, the bench of 1.1 and of the grade, and the grade's flow through global placement with `signoff run --early` and the floorplan check on it |
+| `make` | Every result: synthesis to GDS of 1.0, the 1.1 ECO and the grade, the hand-off views of all three in `build/vbp/views/`, `build/vbp_eco1/views/` and `build/vbp_1000/views/` (`doc/integration.rst`), and the diffs of the 1.1 and grade abstracts against 1.0's |
 | `make place` | Synthesis through detailed placement and the placed timing report, in `build/vbp/` |
-| `make signoff` | Everything from a clean checkout, then `signoff run signoff/vbp.toml` with the own checks (`make checks`), and `signoff run signoff/vbp_eco1.toml` with the own checks on the ECO (`make checks-eco1`) |
+| `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/vbp.toml`, `signoff/vbp_eco1.toml` and `signoff/vbp_1000.toml`, each followed by the own checks on its database (`make checks`, `make checks-eco1`, `make grade-checks`) |
 | `make eco1` | The 1.1 ECO alone from the routed 1.0 database, into `build/vbp_eco1/` (`runs/12_eco_1_1.rst`) |
+| `make grade` | The 1.0 GHz grade alone, from synthesis to its views, in `build/vbp_1000/`; `make grade-STAGE` runs the grade to one stage, such as `grade-place` or `grade-global_route` |
+| `make grade-study`, `make grade-compare` | Setup paths by class at SS: the routed 1.1 database under the grade's constraints and its own, and the grade's database (`runs/14_grade_study.rst`) |
 | `make eco` | The ECO stage alone on the routed database (`runs/06_eco.rst`); `ECO_CLOCK_FIXES` names a Tcl file of clock edits |
-| `make bench`, `make bench-eco1` | The bench alone under signoff, on the sources or on the patched copy |
+| `make bench`, `make bench-eco1`, `make bench-grade` | The bench alone under signoff, on the sources, on the patched copy, or on the grade's copy at 1.000 ns |
 
 `THREADS` (default 8) sets the thread count of every tool. Each stage reruns only when the content of its inputs changes.
 
@@ -102,12 +150,12 @@ The project needs `signoff` (the sign-off command installed on the build machine
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.0) |
-| `eco/` | Patches of release 1.1 to the RTL and the tests |
+| `eco/` | Patches of release 1.1 to the RTL and the tests, which the grade takes too |
 | `tb/` | Testbench and the macro's simulation model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | Model tests and generated vectors |
 | `doc/` | Plan, interface specification, design review |
-| `flow/` | Constraints by mode, settings and OpenROAD stages |
+| `flow/` | Constraints by mode with the grade table, settings (`config.mk`, and `config_1000.mk` for the grade) and OpenROAD stages |
 | `scripts/` | Floorplan, pins and scan on OpenDB, and the project's own checks |
-| `signoff/` | Sign-off configurations of 1.0 and 1.1, their shared part, the specification's limits and the open items |
+| `signoff/` | Sign-off configurations of 1.0, 1.1 and the grade, their shared parts, the specification's limits of each grade and the open items |
 | `runs/` | Run table and records |
