@@ -296,3 +296,23 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 1977
      - 15_grade_1000
+   * - release-4150091 (clean make signoff, three configurations)
+     - 5
+     - whole sign-off of vbp, vbp_eco1 and vbp_1000, SIGNOFF PASS
+     - +32.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 1977
+     - 16_release_2_0
+   * - release-4150091 (--release, three configurations)
+     - 5
+     - release sign-off of vbp, vbp_eco1 and vbp_1000, SIGNOFF PASS
+     - +32.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 1977
+     - 16_release_2_0

@@ -6,7 +6,7 @@ Baikonur-VBP is a value-correlated branch predictor that sits beside a server co
 
 The picture of release 1.1 (run eco1-dev) is `runs/layout.png`. Both are written by `flow/layout_picture.py` in the GDS step.
 
-Release 2.0 is the current one: the function of release 1.1 with clk_core at 1.000 GHz, the DDR5-8000 memory clock divided by four, laid out anew in the outline, pins and supply straps of 1.0. Its development run grade-2 gave SIGNOFF PASS for `signoff/vbp_1000.toml` with the project's own checks passing, and `make` still builds releases 1.0 and 1.1 with the same DEF and netlist as their release runs. The clean-checkout release run is recorded in `runs/16_release_2_0.rst`. Nothing is open in `signoff/pending`.
+Release 2.0 is the current one: the function of release 1.1 with clk_core at 1.000 GHz, the DDR5-8000 memory clock divided by four, laid out anew in the outline, pins and supply straps of 1.0. Release 2.0 is signed off: `make signoff` from a clean checkout of its release commit 4150091 gave SIGNOFF PASS for all three configurations, `vbp` (1.0), `vbp_eco1` (1.1) and `vbp_1000` (2.0), with the project's own checks passing on the three databases, and `signoff run --release` passed on all three (`runs/16_release_2_0.rst`). The same run rebuilt releases 1.0 and 1.1 with the same DEF and netlist as the 1.1 release run, and the grade byte for byte as its development run grade-2. Nothing is open in `signoff/pending`.
 
 Release 1.1 changed one rule at the ports: when TAGE gives no answer for a block (tage_valid low in t+4), every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken. It was made as an ECO on the signed-off 1.0 layout, and its hand-off views fix three faults of 1.0's. `make signoff` from a clean checkout of its release commit d420e3f gave SIGNOFF PASS for `vbp` (1.0) and `vbp_eco1` (1.1), and `signoff run --release` passed on both (`runs/13_release_1_1.rst`).
 
@@ -18,7 +18,7 @@ The study of the routed 1.1 layout under the grade's constraints (`runs/14_grade
 
 ## Release 1.1
 
-The change is a patch in `eco/` (`01_tage_fallback.patch` for the RTL, `02_tage_fallback_bench.patch` for model, bench, the new bench run `notage` with its vectors and generator, and tests), which `make` applies to a copy in `build/vbp_eco1/src`. The RTL and scripts of 1.0 are unchanged, so `make` still builds the 1.0 database. `scripts/eco_cones.py` copies the fan-in cones of the four changed registers (final_taken and final_override) from the resynthesized netlist into the routed 1.0 database, sweeps the 16 gates that then drive nothing, places the 32 new cells near their pins with every start cell locked and routes their 50 nets. The ECO stage of 1.0 (`flow/eco.tcl`) then repairs against the timing model's constraints and routes what it touched (7 hold buffers). The ECO has its own sign-off configuration, `signoff/vbp_eco1.toml`, with the same limits, a `[frozen]` table on the 1.0 database and goals on the frozen figures (`runs/12_eco_1_1.rst`). The bench run `notage` failed on the 1.0 RTL as it should (`runs/11_notage_on_1_0.rst`). The change was reviewed before the patch (E1 to E9 in `doc/design_review.rst`), and the interface specification states the 1.1 rule with the 1.0 rule beside it.
+The change is a patch in `eco/` (`01_tage_fallback.patch` for the RTL, `02_tage_fallback_bench.patch` for model, bench, the new bench run `notage` with its vectors and generator, and tests), which `make` applies to a copy in `build/vbp_eco1/src`. The RTL of 1.0 is unchanged, so `make` still builds the 1.0 database. `scripts/eco_cones.py` copies the fan-in cones of the four changed registers (final_taken and final_override) from the resynthesized netlist into the routed 1.0 database, sweeps the 16 gates that then drive nothing, places the 32 new cells near their pins with every start cell locked and routes their 50 nets. The ECO stage of 1.0 (`flow/eco.tcl`) then repairs against the timing model's constraints and routes what it touched (7 hold buffers). The ECO has its own sign-off configuration, `signoff/vbp_eco1.toml`, with the same limits, a `[frozen]` table on the 1.0 database and goals on the frozen figures (`runs/12_eco_1_1.rst`). The bench run `notage` failed on the 1.0 RTL as it should (`runs/11_notage_on_1_0.rst`). The change was reviewed before the patch (E1 to E9 in `doc/design_review.rst`), and the interface specification states the 1.1 rule with the 1.0 rule beside it.
 
 The 1.1 views fix H1 to H3: self-contained SDC files that reproduce sign-off's port slacks without the sign-off command's Tcl (one per mode for every corner, and one per mode and corner), a hold margin of at least 5 ps at FF under the model's constraints, and shift-mode models. The model writer cannot carry OCV, so the model-against-flat table stays (`doc/integration.rst`). The LEF abstract of 1.1 is the same file as that of 1.0, which `make` checks by a diff.
 
@@ -28,7 +28,7 @@ Release 1.0 is commit fbf8d8f. Its clean `make signoff` ended `SIGNOFF PASS vbp:
 
 ## Targets of release 2.0
 
-Figures are from run grade-2 (`runs/15_grade_1000.rst`: `signoff run signoff/vbp_1000.toml --record` and `make grade-checks` on `build/vbp_1000`). Figures that rest on the macro's typical-only view are estimates.
+Figures are from run grade-2 (`runs/15_grade_1000.rst`: `signoff run signoff/vbp_1000.toml --record` and `make grade-checks` on `build/vbp_1000`). The clean build of the release commit 4150091 repeated every one of them with the same layout (`runs/16_release_2_0.rst`). Figures that rest on the macro's typical-only view are estimates.
 
 | Target | Specification | Measured, 2.0 | Source |
 |---|---|---|---|
