@@ -203,5 +203,5 @@ Not checked here
 ----------------
 
 - The figures that rest on the macro's typical-only view (macro paths, skew with macro pins, IR and power) are estimates, as for 1.0 and 1.1.
-- DRC ran on the 45 of 225 windows that sign-off draws.
+- DRC ran on the 45 of 225 windows that sign-off draws. Two more draws on grade-2, ``signoff run signoff/vbp_1000.toml --only drc --seed N`` with N = 1 and 2, passed (24,311 and 25,350 markers in the rules that stock blocks break, so other windows). Which windows each draw took was not determined.
 - The threshold-voltage mix was left to repair. No run tried a cap below 25% SLVT, since 3.4% was used.

@@ -69,4 +69,4 @@ Releases 1.0 and 1.1 are unchanged: ``6_final.def`` and ``6_final.v`` of ``build
      - 3.76%, 3.73%
      - 3.75%, 3.38%
 
-Sign-off's ``rtl`` check proved 10,001 of 10,002 compare points on 1.0 and 1.1, with the next state of history[4] on 64 random runs of 20,000 cycles, and every point on the grade. Not run: the DRC deck covered the 45 of 225 windows that sign-off draws, on each configuration, and no further seeds were drawn for the grade.
+Sign-off's ``rtl`` check proved 10,001 of 10,002 compare points on 1.0 and 1.1, with the next state of history[4] on 64 random runs of 20,000 cycles, and every point on the grade. Not run: the DRC deck covered the 45 of 225 windows that sign-off draws, on each configuration. Two further draws on the grade's identical layout of run grade-2 passed (``runs/15_grade_1000.rst``).
