@@ -2,16 +2,19 @@ THREADS ?= 8
 SIGNOFF := signoff run signoff/vbp.toml -j $(THREADS)
 SIGNOFF_ECO1 := signoff run signoff/vbp_eco1.toml -j $(THREADS)
 SIGNOFF_GRADE := signoff run signoff/vbp_1000.toml -j $(THREADS)
+SIGNOFF_SPARE := signoff run signoff/vbp_1000_spare.toml -j $(THREADS)
+SIGNOFF_ECO2 := signoff run signoff/vbp_eco2.toml -j $(THREADS)
 
-.PHONY: all bench bench-eco1 bench-grade model-test ci signoff
+.PHONY: all bench bench-eco1 bench-grade bench-eco2 model-test ci signoff
 
-all: views eco1-views grade grade-abstract
+all: views eco1-views grade grade-abstract spare spare-abstract eco2-views
 
 include flow/flow.mk
 include flow/eco.mk
 include flow/views.mk
 include flow/eco1.mk
 include flow/grade.mk
+include flow/eco2.mk
 include flow/checks.mk
 
 # FUNCTION
@@ -23,6 +26,9 @@ bench-eco1: $(ECO1_SOURCE)/design.json
 
 bench-grade: $(GRADE_SOURCE)/design.json
 	$(SIGNOFF_GRADE) --only lock,design,bench --out build/signoff-grade-bench
+
+bench-eco2: $(ECO2_SOURCE)/design.json
+	$(SIGNOFF_ECO2) --only lock,design,bench --out build/signoff-eco2-bench
 
 model-test:
 	python3 -m pytest -q tests
@@ -36,16 +42,19 @@ ci: model-test
 	$(MAKE) xcheck scan-shift checks-selftest
 	$(MAKE) bench-eco1
 	$(MAKE) bench-grade
+	$(MAKE) bench-eco2
 	$(MAKE) grade-global_place
 	$(SIGNOFF_GRADE) --early $(GRADE_DIR)/3_1_global_place.odb --out build/signoff-grade-early
 	$(MAKE) grade-check-floorplan
 
 # SIGN-OFF
-# Release 1.0, the 1.1 ECO and the 1.0 GHz grade are signed off in turn. The own checks run even when the
-# sign-off command fails, and any failure fails the target.
-signoff: views eco1-views grade grade-abstract
+# Release 1.0, the 1.1 ECO, the 1.0 GHz grade, its spare base and the metal-only ECO of 2.1 are signed off
+# in turn. The own checks run even when the sign-off command fails, and any failure fails the target.
+signoff: views eco1-views grade grade-abstract spare spare-abstract eco2-views
 	@status=0; \
 	$(SIGNOFF) || status=1; $(MAKE) -k checks || status=1; \
 	$(SIGNOFF_ECO1) || status=1; $(MAKE) -k checks-eco1 || status=1; \
 	$(SIGNOFF_GRADE) || status=1; $(MAKE) -k grade-checks || status=1; \
+	$(SIGNOFF_SPARE) || status=1; $(MAKE) -k spare-checks || status=1; \
+	$(SIGNOFF_ECO2) || status=1; $(MAKE) -k eco2-checks || status=1; \
 	exit $$status

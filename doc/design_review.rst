@@ -202,3 +202,123 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - medium
      - write_timing_model was run with and without the derates and wrote the same arcs, so it cannot carry them. The model-against-flat table stays, and shift-mode models are added.
      - ``flow/views.tcl`` table in ``summary.txt``, ``doc/integration.rst``.
+
+Weak-provider change of release 2.1
+-----------------------------------
+
+The change of release 2.1 leaves a branch to TAGE while TAGE answers if its provider's counter is 3 or 4, whatever the chooser counter says. It was reviewed from the interface specification, the 1.1 and 2.1 patches and the select and top-level RTL. W1 to W6 are what the review found. W7 to W21 are the cases worked through the patched RTL cycle by cycle, each with the case number under which bench run ``weak`` (``+test=weak``) is to cover it. The cases build their table states by training through the ports, and the names S1 to S8 are states of that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 6 32 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The patch names a signal ``weak``, which is a reserved word of SystemVerilog since 2009. The patched select module does not parse in Verilator, Icarus or read_slang (lines 29, 71 and 72), so neither the bench nor synthesis of the 2.1 copy can start.
+     - high
+     - Rename the signal (for example ``weak_provider``) in the patch. With that rename and no other change the select logic gives the 2.1 rule and leaves the checkpoint fields as in 1.1.
+     - Bench run ``weak``, which cannot build before the rename, and synthesis of the 2.1 copy.
+   * - W2
+     - The interface specification describes 1.1 and has no 2.1 rule. Two of its sentences are false under 2.1. The chooser no longer decides for every branch with a provider while TAGE answers, and 2.1 departs from 1.0 and 1.1 exactly where the text says they agree (tage_valid high). Which configurations take the change, 900 MHz, the 1.0 GHz grade or both, is not stated.
+     - medium
+     - The interface states the 2.1 rule beside the 1.1 and 1.0 rules and names the configurations that take it, before the bench is written from it.
+     - Interface text. Bench run ``weak`` is written from it.
+   * - W3
+     - "The provider's counter" has two readings when a clear starts in t+3 or t+4. The hit stands, but by t+4 the clear may have zeroed the entry, and 0 is not weak. In state S8 (branch 0 weak at counter 3, chooser counter 3, TAGE taken) the counter read with the hit gives TAGE's direction with override 0, and the cleared counter gives not taken with override 1.
+     - medium
+     - None in the design. The RTL tests the counter read with the hit in t+2, which is the same register that gives the VBP direction and the checkpointed counter, so the three never disagree. The interface should define the counter that way.
+     - Not covered. Bench run ``weak`` step 8 has weak probes during and after a clear (trace cycles 1848 to 1996), but no run places a clear start in t+3 or t+4 of a block with a weak provider, since a trace cannot time an AHB clear to the core cycle (as E3).
+   * - W4
+     - The training section calls f the prediction rule of 1.0, used unchanged by 1.1. In 2.1 a weak provider with a chooser counter of 2 or more is not followed while TAGE answers, yet its retire still moves the chooser counter and the useful bit on d against G, and allocates when d differs from the outcome although TAGE's direction was used.
+     - low
+     - None in the design, because training is unchanged by the request and f enters only the allocation with p = 0. The interface should say that 2.1 trains as 1.1.
+     - Bench run ``weak`` case 11, the walk at trace cycles 715 to 1470 and the checkpoint of every batch.
+   * - W5
+     - Every allocated entry starts at 3 or 4. Under 2.1 a new entry in table p+1 takes over from a strong entry in table p (the longest hit stays the provider, R5) and leaves the branch to TAGE until its first retire. 1.1 followed the new entry's direction there.
+     - low
+     - None. This is the intent of the rule, and since the counter is checkpointed the direction is still known at retire.
+     - Bench run ``weak`` case 1 (table 2 over table 1).
+   * - W6
+     - The decode of counters 3 and 4 adds logic in t+4. Its inputs are the provider counter registers, so it stays off the tage_* port path, which still passes one AND-OR level into final_override and final_taken as in 1.1. The change touches the cones of the same four registers as 1.1, and nothing feeds final_confident or the checkpoint.
+     - low
+     - None.
+     - tage_* setup slack in the sign-off run of the 2.1 build, against 253.5 ps in 1.1 (``runs/12_eco_1_1.rst``).
+   * - W7
+     - Weak providers in table 2 (counter 3 on branch 0, 4 on branch 1) over strong table 1 entries (6 and 1), chooser counter 2, TAGE answering 00, 11, 01 and 10 (state S5). 1.1 gives taken 10 with override 11 in all four.
+     - none
+     - None needed. The patched RTL gives TAGE's direction with override 00 and confident 00, and checkpoints code 2 with counters 3 and 4 and chooser counter 2.
+     - Bench run ``weak`` cases 1 and 7, trace cycles 489 to 509 (counters 3 and 4) and 468 to 488 (4 and 3).
+   * - W8
+     - Weak providers in table 3 (counter 4 on branch 0, 3 on branch 1), chooser counter 3, TAGE answering 00, 11, 01 and 10 (state S7). 1.1 gives taken 01 with override 11.
+     - none
+     - None needed. TAGE's direction with override 00, checkpoint code 3 with counters 4 and 3 and chooser counter 3.
+     - Bench run ``weak`` case 2, trace cycles 636 to 656 and 615 to 635.
+   * - W9
+     - Weak providers with tage_valid low in t+4 (states S5, S7, S1 and B2), tage_taken 00 and 11.
+     - none
+     - None needed. VBP's direction with override 11, and tage_taken has no effect.
+     - Bench run ``weak`` case 3, the tage_valid-low probes of every batch (trace cycles 195 to 215, 237 to 257, 489 to 509, 636 to 656).
+   * - W10
+     - Weak providers with chooser counter 0 (state B2) and 1 (state S1), TAGE answering.
+     - none
+     - None needed. TAGE's direction with override 00, as in 1.1.
+     - Bench run ``weak`` case 4, trace cycles 195 to 215 (chooser counter 0) and 237 to 257 (1).
+   * - W11
+     - Strong providers at the boundary counters 5 and 2, with chooser counter 2 in table 1 (state S2) and 3 in table 2 (state S6). A decode that takes 2 or 5 as weak fails here.
+     - none
+     - None needed. VBP's direction with override 11 for every TAGE input.
+     - Bench run ``weak`` case 5, trace cycles 342 to 362 and 552 to 572.
+   * - W12
+     - Strong providers at counters 5 and 2 with chooser counter 1 (state B3).
+     - none
+     - None needed. TAGE's direction with override 00 while TAGE answers, VBP's direction with override 11 when it does not.
+     - Bench run ``weak`` case 6, trace cycles 258 to 278.
+   * - W13
+     - Counters 7 and 0 with useful bit 1 and chooser counter 2 (state S4), and every weak provider.
+     - none
+     - None needed. final_confident is 11 for S4 and 0 for a weak provider, as in 1.1.
+     - Bench run ``weak`` case 8, trace cycles 384 to 404.
+   * - W14
+     - Back-to-back blocks in state S5 with tage_valid 1, 0, 1, 0, 1 in their t+4 cycles. A design that samples tage_valid a cycle off gives its neighbour's result.
+     - none
+     - None needed. Results alternate between TAGE's direction with override 00 and VBP's with override 11.
+     - Bench run ``weak`` case 9, trace cycles 489 to 509.
+   * - W15
+     - A training write that moves an entry from weak to strong (S5 to S6) lands at the end of r+3. Blocks fetched at r+2 and r+3 read either side of it.
+     - none
+     - None needed. The block at r+2 reads the old row and goes to TAGE, the block at r+3 reads the new row and is overridden.
+     - Bench run ``weak`` case 10, trace cycles 678 to 706.
+   * - W16
+     - Checkpoint contents of weak branches, seen through training. Retires from S1 (weak, chooser counter 1) must raise both chooser counters to 2, and retires from S5 must give S6. COUNT_TRAINED, COUNT_ALLOCATED and COUNT_OVERRIDDEN follow each round.
+     - none
+     - None needed. The checkpoint fields and the training are those of 1.1, and OVERRIDDEN counts the 2.1 final_override bits.
+     - Bench run ``weak`` case 11, the walk at trace cycles 715 to 1470 and the checkpoint of every batch.
+   * - W17
+     - Blocks with one valid branch in states S5 and S6, TAGE taken on both branches.
+     - none
+     - None needed. The invalid branch gives 0 on every output and code 7, and the valid branch follows the 2.1 rule.
+     - Bench run ``weak`` case 12, the single-branch probes of every batch (for example trace cycles 489 to 509).
+   * - W18
+     - The predictor disabled in states S5 and S6, with tage_valid high and low.
+     - none
+     - None needed. No provider, so TAGE's direction with override 00, code 7, and the retire trains nothing.
+     - Bench run ``weak`` case 13, trace cycles 1733 to 1844.
+   * - W19
+     - A flush in state S5 and in state S6, with blocks at F-8, F-4, F-3 to F, F+1, F+2 and F+3.
+     - none
+     - None needed. F-3 to F give no final_valid, F+1 has no provider and gets TAGE's direction with code 7, and F+2 hits the restored history and follows the 2.1 rule.
+     - Bench run ``weak`` case 14, trace cycles 1605 to 1626 (flush at 1613) and 1711 to 1732 (flush at 1719).
+   * - W20
+     - A clear in state S8 with a block fetched in every cycle, so that one block has the clear start in t+4, one in t+3 and the rest in t+2 or earlier.
+     - none
+     - None needed. The blocks at C-4 and C-3 keep their hits and the 2.1 result (branch 0 to TAGE, branch 1 overridden) with code 7, later blocks get TAGE's direction, and nothing trains after the clear. See W3.
+     - Not covered. Bench run ``weak`` step 8 has weak probes during and after a clear (trace cycles 1848 to 1996), but no run places a clear start in t+3 or t+4 of a block with a weak provider, since a trace cannot time an AHB clear to the core cycle (as E3).
+   * - W21
+     - A 2.1 bench that passes the 1.1 RTL tests nothing of the change.
+     - none
+     - None needed in the design. The run is to be seen failing on the 1.1 copy.
+     - ``make bench-eco2-on-2-0``, the bench of 2.1 on the RTL of 2.0 (``runs/17_weak_on_2_0.rst``).

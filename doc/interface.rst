@@ -1,7 +1,7 @@
 Interface
 =========
 
-VBP predicts the conditional branches of one 64-byte fetch block per clk_core cycle and trains on one retired block per cycle. This note fixes what is seen at the ports and in the AHB-Lite registers, cycle by cycle, so that a testbench or a reference model can be written from it alone. It describes release 1.1, and states the rule of release 1.0 beside each rule that changed. The sizing parameter NUM_TABLES (N below) is 5. Cycle names count clk_core rising edges: an input "presented at t" is sampled at the edge that ends cycle t, and an output "at t+5" is driven by a register during cycle t+5.
+VBP predicts the conditional branches of one 64-byte fetch block per clk_core cycle and trains on one retired block per cycle. This note fixes what is seen at the ports and in the AHB-Lite registers, cycle by cycle, so that a testbench or a reference model can be written from it alone. It describes release 2.1, and states the rules of releases 1.0, 1.1 and 2.0 beside each rule that changed. Release 2.0 is release 1.1 at 1.0 GHz, and 2.1 changes the 1.0 GHz configuration only. The sizing parameter NUM_TABLES (N below) is 5. Cycle names count clk_core rising edges: an input "presented at t" is sampled at the edge that ends cycle t, and an output "at t+5" is driven by a register during cycle t+5.
 
 Clocks and resets
 -----------------
@@ -14,7 +14,7 @@ Clocks and resets
      - Description
    * - clk_core
      - in
-     - 900 MHz (1.111 ns) in releases 1.0 and 1.1, 1.0 GHz (1.000 ns) in release 2.0. Every port below except ``ahb_*`` and ``hresetn`` is synchronous to it.
+     - 900 MHz (1.111 ns) in releases 1.0 and 1.1, 1.0 GHz (1.000 ns) in releases 2.0 and 2.1. Every port below except ``ahb_*`` and ``hresetn`` is synchronous to it.
    * - hclk
      - in
      - 400 MHz (2.5 ns) AHB-Lite clock, asynchronous to clk_core.
@@ -175,26 +175,51 @@ A block presented at t (fetch_valid high) gets its final direction at t+5:
 
 For each valid branch b the provider is the highest-numbered table k (1..N) that hits, and the VBP direction is the top bit of the provider entry's counter. The seeds in force in cycle t+1 are used. A table hits when the predictor is enabled in cycle t+2, no clear is in progress in cycle t+1 or t+2, and the entry selected by the branch holds the block's tag for that table. Then
 
-- override_b = provider exists and (chooser counter_b >= 2 or tage_valid is low)
+- weak_b = the provider's counter is 3 or 4
+- override_b = provider exists and ((chooser counter_b >= 2 and not weak_b) or tage_valid is low)
 - final_taken[b] = VBP direction if override_b, else TAGE's direction, which is tage_valid and tage_taken[b]
 - final_override[b] = override_b
 - final_confident[b] = provider exists, its useful bit is 1 and its counter is 0 or 7
 
-Release 1.0 has override_b = provider exists and chooser counter_b >= 2, so a branch without a TAGE answer and without a chooser counter of 2 or more is predicted not taken. With tage_valid high the two releases agree. In 1.1 the chooser decides for every branch with a provider while TAGE answers, and every branch with a provider follows VBP while it does not. The provider is the table hit above, not the checkpointed code. A clear that starts in t+3 or t+4 therefore leaves the block's hits, and its outputs, unchanged, although the block is checkpointed with code 7. An invalid branch, the block presented after a flush and a block looked up while the predictor is disabled have no provider.
+This is the rule of release 2.1, which changes the 1.0 GHz configuration only. The 900 MHz configuration keeps the rule of 1.1. While TAGE answers, a provider whose counter is 3 or 4 leaves the branch to TAGE whatever the chooser counter holds. While TAGE does not answer, every branch with a provider follows VBP, weak or not. The counter tested is the one read with the provider's hit in t+2, which also gives the VBP direction and is the one checkpointed. The checkpoint, training and final_confident are as in 1.1.
 
-.. list-table:: Branch b with tage_valid low in t+4
+Release 1.1 has override_b = provider exists and (chooser counter_b >= 2 or tage_valid is low), and release 2.0 keeps it. Release 1.0 has override_b = provider exists and chooser counter_b >= 2, so a branch without a TAGE answer and without a chooser counter of 2 or more is predicted not taken. The releases differ in two cases only, shown in the table below: a weak provider with a chooser counter of 2 or more while TAGE answers, and a provider with a chooser counter below 2 while TAGE does not answer.
+
+The provider is the table hit above, not the checkpointed code. A clear that starts in t+3 or t+4 therefore leaves the block's hits, and its outputs, unchanged, although the block is checkpointed with code 7. An invalid branch, the block presented after a flush and a block looked up while the predictor is disabled have no provider.
+
+.. list-table:: final_taken and final_override of branch b, by release
    :header-rows: 1
 
    * - Case
-     - 1.0: final_taken, final_override
-     - 1.1: final_taken, final_override
-   * - Provider, chooser counter >= 2
+     - 1.0
+     - 1.1 and 2.0
+     - 2.1
+   * - Provider with counter 0 to 2 or 5 to 7, chooser counter >= 2
      - VBP direction, 1
      - VBP direction, 1
-   * - Provider, chooser counter < 2
+     - VBP direction, 1
+   * - Provider with counter 3 or 4, chooser counter >= 2, tage_valid high
+     - VBP direction, 1
+     - VBP direction, 1
+     - tage_taken[b], 0
+   * - Provider with counter 3 or 4, chooser counter >= 2, tage_valid low
+     - VBP direction, 1
+     - VBP direction, 1
+     - VBP direction, 1
+   * - Provider, chooser counter < 2, tage_valid high
+     - tage_taken[b], 0
+     - tage_taken[b], 0
+     - tage_taken[b], 0
+   * - Provider, chooser counter < 2, tage_valid low
      - 0, 0
      - VBP direction, 1
-   * - No provider, or branch not valid
+     - VBP direction, 1
+   * - No provider
+     - TAGE's direction, 0
+     - TAGE's direction, 0
+     - TAGE's direction, 0
+   * - Branch not valid
+     - 0, 0
      - 0, 0
      - 0, 0
 
@@ -273,7 +298,7 @@ A retire presented at r reads its slot's checkpoint at r+1, computes the updates
 
 - Provider update (p = 1..N): the counter in table p becomes c+1 (saturating at 7) if T, else c-1 (saturating at 0). The useful bit is written 1 if d = T and G != T, written 0 if d != T and G = T, and left alone otherwise. The tag is not written.
 - Chooser update (p = 1..N and d != G): the chooser counter becomes h+1 (saturating at 3) if d = T, else h-1 (saturating at 0).
-- Final direction for training: f = d if p = 1..N and h >= 2, else G. This is the prediction rule of 1.0, and 1.1 trains with it unchanged. It enters only the allocation with p = 0, where it is G.
+- Final direction for training: f = d if p = 1..N and h >= 2, else G. This is the prediction rule of 1.0, and 1.1, 2.0 and 2.1 train with it unchanged, so a weak provider that 2.1 leaves to TAGE still trains its chooser counter and useful bit on d. It enters only the allocation with p = 0, where it is G.
 
 For a block that TAGE did not answer, G is the value that the core presents on retire_tage_taken, and training uses it as above. A core that presents 0 there, the direction that such a block gets without a provider, has allocation follow the direction that was predicted.
 - Allocation: if (p = 1..N and d != T) or (p = 0 and f != T), and p+1 <= N, the entry in table p+1 is written whole: tag_(p+1), counter 4 if T else 3, useful 0.
@@ -389,7 +414,7 @@ Requests that meet
    * - Fetch during a clear
      - Final is TAGE's direction (tage_valid and tage_taken), override and confident 0, checkpoint codes 7.
    * - TAGE gives no answer (tage_valid low in t+4)
-     - 1.1: each valid branch with a provider takes VBP's direction with override 1, the others are not taken. 1.0: not taken unless the chooser selects VBP.
+     - 1.1, 2.0 and 2.1: each valid branch with a provider takes VBP's direction with override 1, the others are not taken. 1.0: not taken unless the chooser selects VBP.
    * - Retire of a slot whose valid bit is clear
      - Trains nothing.
    * - Flush of a slot whose valid bit is clear
@@ -410,7 +435,7 @@ Obligations of the core
 
 The testbench asserts these, and the outcome is undefined where one is broken.
 
-- tage_valid is high only in cycle t+4 of a block presented at t. In 1.1 it may be low in that cycle, when TAGE has no answer for the block. Release 1.0 requires it high in cycle t+4 of each block.
+- tage_valid is high only in cycle t+4 of a block presented at t. From 1.1 on it may be low in that cycle, when TAGE has no answer for the block. Release 1.0 requires it high in cycle t+4 of each block.
 - A flush or retire names a block no earlier than six cycles after its fetch, and names a block that was fetched and not killed.
 - After a flush at F the core presents the redirected block at F+1 or later.
 - A retire presents the fetch_br_valid and offsets of the block's fetch. When both branches are valid, fetch_br_offset1 >= fetch_br_offset0 + 2.

@@ -4,7 +4,7 @@
 # they cost. Nothing here writes to the 1.0 build.
 ECO1_DIR = build/vbp_eco1
 ECO1_SOURCE = $(ECO1_DIR)/src
-ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES = eco/01_tage_fallback.patch eco/02_tage_fallback_bench.patch
 ECO1_RTL_FILES = $(addprefix $(ECO1_SOURCE)/,$(RTL_FILES))
 ECO1_INPUTS = $(shell find rtl tb model tests -type f | sort) design.json
 
