@@ -311,6 +311,55 @@ Every register path loses the full 111 ps, and an input path loses the period's 
 
 The outline of 1.0 is kept, so utilization is not a target for the grade. It follows from the grade's netlist over the same L (``runs/15_grade_1000.rst``).
 
+Spare cells for metal-only changes
+----------------------------------
+
+Once the base layers of a release are fixed, a later change must be made in metal. The spare base of the 1.0 GHz grade (``make spare``, in ``build/vbp_1000_spare``) is the grade built again with clusters of spare cells that such a change can wire up. The spare settings are in ``flow/config_spare.mk`` and only a build with ``VBP_SPARES=1`` reads them, so the grade of 2.0 builds as before.
+
+Late changes in this design touch the select and the final registers, the index and tag hashes, training and its counters, the event counters and the AHB-Lite registers. Their logic decides the cells of a cluster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Serves
+   * - INVx1
+     - 2
+     - polarity of a tapped register output, every SDFH flop gives QN only
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - qualifying terms in the select, the final registers and the AHB-Lite decode
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - the AND-OR terms of override and taken, counter saturation
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - a two-way select, as in the register read mux and the checkpoint fields
+   * - XOR2x1, XNOR2x1
+     - 2 each
+     - hash and tag bits, counter increments and compares
+   * - BUFx2
+     - 1
+     - a long tap or a slew repair
+   * - HB1xp67
+     - 1
+     - hold repair of a changed path
+   * - SDFHx1
+     - 1
+     - a new register bit, with scan
+   * - TIELOx1
+     - 1
+     - the tie of the cluster's inputs
+
+A cluster has 18 cells. All are LVT, the flavour of the flops and the clock tree, with the drive that synthesis uses for such gates. The xp sizes are kept out of synthesis, so x1 is the smallest drive a changed path would otherwise have.
+
+The clusters stand on a 5 x 5 grid over the core box, at the centres of its cells (a pitch of 29.1 um by 28.8 um). A grid point on a macro or its halo moves to the nearest edge of that keep-out, and a point in the notch is dropped unless it lies within half a pitch of the notch's edges, in which case it moves out across the nearer edge. That leaves 21 clusters, 378 cells, about 2.8% of the placed cells of the grade's size (13,149 cells in run grade-2). Every register then lies within about 32 um of the centre of a cluster, measured along the axes. Twelve points move off macros into the channels between the banks, where the tables' counters and training registers sit. The floorplan check holds the share between 2 and 3% and the distance under 40 um, on the newest placed database.
+
+The spares are added after the repair that follows global placement, so that tie-fanout repair leaves their tie nets whole, and detailed placement legalizes them with the rest. Each cluster has one TIELOx1, whose output drives every input of the cluster, the flop's D, SE and SI included. Outputs are left open. The gates and the tie nets are dont_touch, so that later repair neither sizes nor buffers them. The flop is left free, since the tree builder stops on a dont_touch sink. Its CLK is on clk_core, so the tree gives it a leaf and balances it with the other registers, and it sits on no scan chain.
+
+A change that needs a register connects the spare flop's D to its logic. To put it on a chain, its SE moves to the scan_en net of a neighbouring chain flop, its SI takes the QN net of the flop before it in that chain, and the next flop's SI takes its QN. The chain then inverts once more, as at every other stage, and the chain list of the scan-shift check takes the new flop.
+
 RTL freeze
 ----------
 

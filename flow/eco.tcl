@@ -3,11 +3,21 @@ source flow/corners.tcl
 read_db $::env(BUILD_DIR)/5_2_detail_route.odb
 set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+
+# CONSTRAINTS
+# The port budgets of the model's constraints follow the register nearest the mean clock arrival when the SDC
+# is read. Read before any parasitics, that is another register than the views' sessions take, 3 ps apart in
+# latency at FF on the grade, so a base for later changes reads the SDC once its parasitics are in.
+set late_constraints [expr {[info exists ::env(ECO_LATE_CONSTRAINTS)] && $::env(ECO_LATE_CONSTRAINTS) eq "1"}]
+if {!$late_constraints} {
+  read_sdc $::env(FUNC_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-source flow/timing_check.tcl
+if {!$late_constraints} {
+  source flow/timing_check.tcl
+}
 define_process_corner -ext_model_index 0 X
 
 # A slew target of the ECO's own tightens the library limit, in the figures and the repair alike.
@@ -67,6 +77,10 @@ step_done "reading the database"
 if {$::env(ECO_STEP) eq "measure"} {
   extract $::env(BUILD_DIR)/5_3_eco_before.spef
   step_done extraction
+  if {$late_constraints} {
+    read_sdc $::env(FUNC_SDC)
+    source flow/timing_check.tcl
+  }
   report_figures before
   exit
 }
@@ -99,6 +113,10 @@ if {$::env(ECO_CLOCK_FIXES) ne ""} {
 estimate_parasitics -placement
 foreach corner $::env(TIMING_CORNERS) {
   read_spef -corner $corner $::env(BUILD_DIR)/5_3_eco_before.spef
+}
+if {$late_constraints} {
+  read_sdc $::env(FUNC_SDC)
+  source flow/timing_check.tcl
 }
 step_done parasitics
 

@@ -14,6 +14,13 @@ $(error flow/func.sdc has no speed grade $(VBP_GRADE))
 endif
 GRADE_SETTINGS = flow/config.mk $(if $(filter-out 900,$(VBP_GRADE)),flow/config_$(VBP_GRADE).mk)
 
+# SPARE CELLS
+# A base for metal-only changes takes the spare settings on top of its grade's.
+VBP_SPARES ?= 0
+ifeq ($(VBP_SPARES),1)
+GRADE_SETTINGS += flow/config_spare.mk
+endif
+
 include $(GRADE_SETTINGS)
 
 export THREADS
@@ -144,12 +151,19 @@ $(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/global_place.stamp
 global_place: $(BUILD_DIR)/3_1_global_place.odb
 
 # RESIZE
+# Spare cells join after the repair, so that it leaves their tie nets whole.
+SPARE_VARS = SPARE_CLUSTER SPARE_TIE SPARE_GRID MACRO_HALO
+
 $(BUILD_DIR)/resize.stamp: $(BUILD_DIR)/3_1_global_place.odb FORCE
-	$(call stamp,$< flow/resize.tcl $(TIMING_FILES),$(TIMING_VARS))
+	$(call stamp,$< flow/resize.tcl $(TIMING_FILES) $(if $(SPARE_CLUSTER),scripts/spares.py),$(TIMING_VARS) $(if $(SPARE_CLUSTER),$(SPARE_VARS)))
 
 $(BUILD_DIR)/3_2_resize.odb: $(BUILD_DIR)/resize.stamp
 	$(OPENROAD) flow/resize.tcl > $(BUILD_DIR)/resize.log 2>&1 || { tail -30 $(BUILD_DIR)/resize.log; exit 1; }
 	$(call sdc_check,$(BUILD_DIR)/resize.log)
+ifneq ($(SPARE_CLUSTER),)
+	$(OPENROAD_PYTHON) scripts/spares.py > $(BUILD_DIR)/spares.log 2>&1 || { tail -30 $(BUILD_DIR)/spares.log; exit 1; }
+	@grep "^SPARE" $(BUILD_DIR)/spares.log
+endif
 
 resize: $(BUILD_DIR)/3_2_resize.odb
 

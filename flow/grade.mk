@@ -38,6 +38,37 @@ grade-abstract: grade $(VIEWS_DIR)/views.stamp
 	  || { head -20 $(GRADE_DIR)/views/lef.diff; echo "the grade's abstract differs from that of 1.0"; exit 1; }
 	@echo "Grade abstract: $(GRADE_DIR)/views/$(TOP).lef equals $(VIEWS_DIR)/$(TOP).lef"
 
+# SPARE BASE
+# The grade built again with spare-cell clusters, as the base of metal-only changes. It takes the grade's
+# sources and settings, and the spare settings on top.
+SPARE_DIR = build/vbp_$(GRADE)_spare
+SPARE_CONFIG = signoff/vbp_$(GRADE)_spare.toml
+SPARE_CHECKS = CHECK_BUILD=$(SPARE_DIR) CHECK_WORK=build/checks/vbp_$(GRADE)_spare VBP_GRADE=$(GRADE) VBP_SPARES=1
+SPARE_MAKE = $(MAKE) BUILD_DIR=$(SPARE_DIR) DESIGN_JSON=$(GRADE_SOURCE)/design.json VBP_GRADE=$(GRADE) VBP_SPARES=1 \
+  LIMITS=signoff/vbp_$(GRADE).limits.toml VIEW_CONFIG="signoff/vbp.common.toml $(SPARE_CONFIG)" \
+  SIGNOFF_DIR=build/signoff/vbp_$(GRADE)_spare
+
+.PHONY: spare spare-abstract spare-checks
+
+spare-%: $(GRADE_SOURCE)/design.json FORCE
+	$(SPARE_MAKE) $*
+
+spare: $(GRADE_SOURCE)/design.json FORCE
+	$(SPARE_MAKE) views
+
+spare-abstract: spare $(VIEWS_DIR)/views.stamp
+	diff -u $(VIEWS_DIR)/$(TOP).lef $(SPARE_DIR)/views/$(TOP).lef > $(SPARE_DIR)/views/lef.diff \
+	  || { head -20 $(SPARE_DIR)/views/lef.diff; echo "the spare base's abstract differs from that of 1.0"; exit 1; }
+	@echo "Spare base abstract: $(SPARE_DIR)/views/$(TOP).lef equals $(VIEWS_DIR)/$(TOP).lef"
+
+spare-checks:
+	DESIGN_JSON=$(GRADE_SOURCE)/design.json $(SPARE_CHECKS) scripts/xcheck.sh
+	$(SPARE_CHECKS) python3 scripts/scan_shift.py --chains $(SPARE_DIR)/scan_chains.txt
+	$(SPARE_CHECKS) python3 scripts/clock_report.py
+	$(SPARE_CHECKS) openroad -python -no_init -exit scripts/cell_report.py
+	$(SPARE_MAKE) -o $(SPARE_DIR)/6_final.gds check-floorplan readback-selftest handoff-sdc-check \
+	  handoff-mode-sdc-check handoff-sdc-selftest
+
 # STUDY
 # Setup paths by class at SS: the routed 1.1 database under the grade's constraints in both modes and under
 # its own, and the grade's database once routed. Each table goes to build/study.

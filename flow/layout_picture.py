@@ -76,11 +76,12 @@ pieces = [polygon.bbox().to_dtype(layout.dbu) for polygon in (pya.Region(die.bbo
 notch = max(pieces, key=lambda box: box.area(), default=None)
 
 # CELLS
+# Spare cells are drawn last and grown by a micron, so that their small clusters show at this scale.
 group_shapes = {}
-for key, boxes in cells.items():
+for key, boxes in sorted(cells.items(), key=lambda item: item[0] == "spare"):
     group_shapes[key] = layer(groups[key][0], groups[key][0])
     for box in boxes:
-        group_shapes[key].insert(box)
+        group_shapes[key].insert(box.enlarged(1.0, 1.0) if key == "spare" else box)
 
 # MACROS
 macro_shapes = layer(macro_colour, 0x606060)

@@ -113,9 +113,13 @@ registers = {}
 macros = []
 logic = []
 clock = set()
+spares = []
 for inst in block.getInsts():
     master = inst.getMaster()
     kind = master.getType()
+    if inst.getName().startswith("spare_"):
+        spares.append(inst)
+        continue
     if master.getName() == macro_name:
         macros.append(inst)
         continue
@@ -203,6 +207,9 @@ print(f"PICTURE {len(registers)} registers and macros, {backward} logic cells by
       f"{len(group_of) - backward} by fanin, {len(cells) - len(group_of)} in no group, {len(clock)} clock cells")
 
 # LISTING
+# Spare cells have a colour of their own where a layout has them.
+if spares:
+    groups["spare"] = ("#00e000", "spare cells")
 counts = collections.Counter()
 for key, (colour, legend) in groups.items():
     lines.append(f"group {key} {colour} {legend}")
@@ -218,6 +225,9 @@ for inst in logic + [block.findInst(name) for name in clock | set(registers) - s
         group = registers.get(name) or group_of.get(name, "top")
     counts[group] += 1
     lines.append(f"cell {group} {microns(inst.getBBox())}")
+for inst in spares:
+    counts["spare"] += 1
+    lines.append(f"cell spare {microns(inst.getBBox())}")
 with open(listing, "w") as file:
     file.write("\n".join(lines) + "\n")
 print("PICTURE " + ", ".join(f"{groups[key][1]} {count}" for key, count in counts.most_common()))

@@ -57,6 +57,9 @@ def write_listing(database, listing):
             master = inst.getMaster()
             if master.isBlock():
                 kind = "macro"
+            elif inst.getName().startswith("spare_"):
+                used = any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms())
+                kind = "used_spare" if used else "spare"
             elif master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.getType().startswith("ENDCAP"):
                 kind = "physical"
             elif master.getType().startswith("CORE"):
@@ -86,8 +89,8 @@ if not listing.is_file():
 
 # COUNTS
 outline = None
-area = {"standard": 0.0, "macro": 0.0, "physical": 0.0}
-count = {"standard": 0, "macro": 0, "physical": 0}
+area = {"standard": 0.0, "macro": 0.0, "physical": 0.0, "spare": 0.0, "used_spare": 0.0}
+count = {"standard": 0, "macro": 0, "physical": 0, "spare": 0, "used_spare": 0}
 hold_area = 0.0
 hold_count = 0
 slvt_area = 0.0
@@ -124,14 +127,19 @@ if count["standard"] == 0:
 # SHARES
 hold_share = hold_area / area["standard"]
 slvt_share = slvt_count / count["standard"]
-utilization = (area["standard"] + area["macro"]) / outline
+spare_count = count["spare"] + count["used_spare"]
+spare_area = area["spare"] + area["used_spare"]
+utilization = (area["standard"] + spare_area + area["macro"]) / outline
 print(f"CELLS {source}: {count['standard']} standard cells ({area['standard']:.1f} um2), {count['macro']} macros "
       f"({area['macro']:.1f} um2), {count['physical']} taps and fill left out")
+if spare_count:
+    print(f"CELLS spare cells apart: {spare_count} cells ({spare_area:.1f} um2), {count['used_spare']} of them in use, "
+          f"{100 * spare_count / (count['standard'] + spare_count):.2f}% of all standard cells")
 print(f"CELLS hold buffers: {hold_count} cells, {hold_area:.1f} um2, {100 * hold_share:.2f}% of standard-cell area "
       f"(limit {100 * hold_limit:.0f}%)")
 print(f"CELLS SLVT: {slvt_count} cells, {100 * slvt_share:.2f}% of standard cells (limit {100 * slvt_limit:.0f}%), "
       f"{100 * slvt_area / area['standard']:.2f}% of their area")
-print(f"CELLS utilization: {100 * utilization:.2f}% of the L ({outline:.1f} um2), standard cells and macros")
+print(f"CELLS utilization: {100 * utilization:.2f}% of the L ({outline:.1f} um2), standard cells, spares and macros")
 misses = 0
 if hold_share > hold_limit:
     print(f"MISS hold buffers take {100 * hold_share:.2f}% of standard-cell area")

@@ -40,7 +40,13 @@ for path in settings_file.split():
         lines = open(path).read().splitlines()
     except OSError as error:
         stop(f"cannot read {path}: {error}")
+    joined = []
     for number, line in enumerate(lines, 1):
+        if joined and joined[-1][1].endswith("\\"):
+            joined[-1] = (joined[-1][0], joined[-1][1][:-1] + " " + line.strip())
+        else:
+            joined.append((number, line))
+    for number, line in joined:
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         found = re.fullmatch(r"export ([A-Z_0-9]+) =\s*(.*)", line)
@@ -308,6 +314,87 @@ if chain_count != core_chains + 1:
 unchained = flops - seen
 if unchained:
     miss(f"{len(unchained)} flops are on no chain, for example {sorted(unchained)[0]}")
+
+
+# SPARE CELLS
+# Where the settings ask for spares, the newest placed database must hold the clusters as planned: every
+# input on its cluster's tie-low cell, every output open or in use, gates kept from repair, each flop clocked
+# from clk_core, a share of the standard cells within the plan's bounds, and no register far from a cluster.
+if settings.get("SPARE_CLUSTER"):
+    spare_share_bounds = (2.0, 3.0)
+    spare_distance_limit = 40.0
+    plan = {}
+    for item in settings["SPARE_CLUSTER"].split():
+        master, count = item.split(":")
+        plan[master] = int(count)
+    plan[settings["SPARE_TIE"]] = plan.get(settings["SPARE_TIE"], 0) + 1
+    stages = sorted(name for name in os.listdir(build) if re.fullmatch(r"[3-6]_\w+\.odb", name)
+                    and "unstitched" not in name and name >= "3_3")
+    if not stages:
+        stop(f"no database after detailed placement in {build}")
+    tech, design, block = load(stages[-1])
+    dbu = block.getDbUnitsPerMicron()
+    clusters = {}
+    standard = 0
+    registers = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP"):
+            continue
+        standard += 1
+        found = re.match(r"spare_(\d+)_", inst.getName())
+        if found:
+            clusters.setdefault(found.group(1), []).append(inst)
+        elif master.isSequential():
+            registers.append(inst)
+    spare_count = sum(len(members) for members in clusters.values())
+    used = 0
+    sites = []
+    for number, members in sorted(clusters.items()):
+        kinds = {}
+        for inst in members:
+            kinds[inst.getMaster().getName()] = kinds.get(inst.getMaster().getName(), 0) + 1
+        if kinds != plan:
+            miss(f"cluster spare_{number} holds {kinds}, not the plan's {plan}")
+        tie = block.findNet(f"spare_{number}_tie")
+        for inst in members:
+            outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+            in_use = inst.getMaster().getName() != settings["SPARE_TIE"] and \
+                any(iterm.getNet() is not None for iterm in outputs)
+            used += in_use
+            for iterm in inst.getITerms():
+                if not iterm.isInputSignal() or in_use:
+                    continue
+                net = iterm.getNet()
+                pin = iterm.getMTerm().getName()
+                if pin == "CLK":
+                    if clock_port(iterm) != "clk_core":
+                        miss(f"{inst.getName()}/CLK is not clocked from clk_core")
+                elif net is None or net != tie:
+                    miss(f"{inst.getName()}/{pin} is not tied to spare_{number}_tie")
+            if not inst.getMaster().isSequential() and not in_use and not inst.isDoNotTouch():
+                miss(f"{inst.getName()} is free to repair")
+        boxes = [inst.getBBox() for inst in members]
+        sites.append((sum(box.xMin() + box.xMax() for box in boxes) / 2 / dbu / len(boxes),
+                      sum(box.yMin() + box.yMax() for box in boxes) / 2 / dbu / len(boxes)))
+    if not clusters:
+        miss(f"{stages[-1]} has no spare cells")
+    else:
+        share = 100 * spare_count / standard
+        centres = []
+        for inst in registers:
+            box = inst.getBBox()
+            centres.append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
+        farthest = max(min(abs(rx - x) + abs(ry - y) for x, y in sites) for rx, ry in centres)
+        print(f"spare cells: {len(clusters)} clusters, {spare_count} cells, {used} in use, {share:.2f}% of "
+              f"{standard} standard cells in {stages[-1]} (plan {spare_share_bounds[0]:.0f} to "
+              f"{spare_share_bounds[1]:.0f}%)")
+        print(f"spare cells: largest distance from a register to the nearest cluster {farthest:.1f} um "
+              f"(limit {spare_distance_limit:.0f} um)")
+        if not spare_share_bounds[0] <= share <= spare_share_bounds[1]:
+            miss(f"spare cells are {share:.2f}% of standard cells")
+        if farthest > spare_distance_limit:
+            miss(f"a register lies {farthest:.1f} um from the nearest spare cluster")
 
 if misses:
     print(f"CHECK_FLOORPLAN FAIL: {len(misses)} misses")
