@@ -47,6 +47,25 @@ ci: model-test
 	$(SIGNOFF_GRADE) --early $(GRADE_DIR)/3_1_global_place.odb --out build/signoff-grade-early
 	$(MAKE) grade-check-floorplan
 
+# REPORTS
+# Leakage at TT split into macros, standard cells by threshold voltage and spare cells, with the activity of
+# each configuration's sign-off run, so it follows that run. The port table compares the views' models of
+# 2.1 with flat timing of the same views.
+LEAKAGE_BUILDS = vbp_eco1 vbp_1000 vbp_1000_spare vbp_eco2
+
+.PHONY: leakage port-table
+leakage:
+	@mkdir -p build/reports
+	@for name in $(LEAKAGE_BUILDS); do \
+	  openroad -python -no_init -exit -threads $(THREADS) scripts/leakage_split.py --database build/$$name/6_final.odb \
+	    --signoff build/signoff/$$name --instances 'spare_*' > build/reports/leakage_$$name.txt 2>&1 \
+	    || { grep "^LEAKAGE" build/reports/leakage_$$name.txt; exit 1; }; \
+	  sed -n '/^LEAKAGE/,$$p' build/reports/leakage_$$name.txt | grep -v "^swig"; \
+	done
+
+port-table: $(ECO2_DIR)/views.done
+	python3 scripts/port_slack_table.py $(ECO2_DIR) --rst
+
 # SIGN-OFF
 # Release 1.0, the 1.1 ECO, the 1.0 GHz grade, its spare base and the metal-only ECO of 2.1 are signed off
 # in turn. The own checks run even when the sign-off command fails, and any failure fails the target.

@@ -360,6 +360,19 @@ The spares are added after the repair that follows global placement, so that tie
 
 A change that needs a register connects the spare flop's D to its logic. To put it on a chain, its SE moves to the scan_en net of a neighbouring chain flop, its SI takes the QN net of the flop before it in that chain, and the next flop's SI takes its QN. The chain then inverts once more, as at every other stage, and the chain list of the scan-shift check takes the new flop.
 
+The spare base also maps each module of the RTL on its own and flattens after (``SYNTH_KEEP_MODULES``). A changed copy of the RTL then maps every unchanged module to the same gates, and the equivalence check of a metal-only change compares like with like. With flat mapping, ABC gave the value hashes of the history register a different XOR structure in each run, and sign-off's proof of history[1], [3] and [5] did not end within its conflict limit (``runs/19_eco_2_1.rst``). Per-module mapping costs 2.5% of synthesized area and 22 registers that flat synthesis merged across modules.
+
+Metal-only changes
+------------------
+
+A change to the spare base is written as a short gate-level netlist in ``eco/`` of spare cell types, whose input ports tap nets of the base by a pin on them (``tap``) and whose output ports take base pins off their nets (``takes``, with ``was`` naming the pin whose net each must be on before). ``make eco2`` runs the procedure on ``build/vbp_1000_spare/6_final.odb`` into ``build/vbp_eco2``, and a later change reuses it with another netlist in ``ECO2_NETLIST``:
+
+- ``scripts/eco_spares.py`` maps each gate onto the nearest free spare of its type to the mean place of its connections, taking the gates that touch placed pins first. It frees the spare from its tie net and connects its pins, moves the taken pins onto the new nets, checks that every changed net has one driver, and destroys the wiring of every changed net. A base gate that no longer drives anything stays in place with its inputs as they were. Spares are never moved or resized.
+- ``scripts/eco_route.py`` routes only the changed nets, on M2 to M4. In a scratch session read from the DEF, every other net is made special with its exact shapes, so the router can neither move nor rip it, and the new wiring is copied back. Spacing that the router does not check against held wiring (corner spacing) is found by ``check_drc`` around each new net and routed again with a keep-out, for at most three rounds. The script fails if any held net's shapes differ from the start, if a changed net is open, or if any new shape lies above M4.
+- The finish, GDS and view steps are those of every other configuration.
+
+Every changed net is routed again whole, so a tapped net that is wired above M4 in the base would change those layers too. The mapping script lists such nets, and such a change should tap a local copy of the signal instead. Hold or slew that a change breaks is fixed by adding spare buffers or HB1xp67 delay cells to the change's netlist.
+
 RTL freeze
 ----------
 

@@ -1,3 +1,8 @@
+# SYNTHESIS
+# Modules are mapped one by one and flattened after, so that a changed copy of the RTL maps every unchanged
+# module to the same gates, which the equivalence check of a metal-only change needs.
+export SYNTH_KEEP_MODULES = 1
+
 # SPARE CELLS
 # Clusters of spare cells for metal-only changes, placed on a grid over the standard-cell area after global
 # placement. The cell types and the grid are derived in doc/plan.rst.

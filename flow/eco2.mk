@@ -8,7 +8,7 @@ ECO2_SOURCE = $(ECO2_DIR)/src
 ECO2_PATCHES = $(ECO1_PATCHES) eco/03_weak_override.patch eco/04_weak_override_bench.patch
 ECO2_NETLIST = eco/05_weak_override_eco.v
 ECO2_START = $(SPARE_DIR)/6_final.odb
-ECO2_LAYERS = M2 M3 M4
+ECO2_LAYERS = M2-M4
 ECO2_MAKE = $(MAKE) BUILD_DIR=$(ECO2_DIR) DESIGN_JSON=$(ECO2_SOURCE)/design.json VBP_GRADE=$(GRADE) VBP_SPARES=1 \
   LIMITS=signoff/vbp_$(GRADE).limits.toml VIEW_CONFIG="signoff/vbp.common.toml signoff/vbp_eco2.toml" \
   SIGNOFF_DIR=build/signoff/vbp_eco2
@@ -56,7 +56,7 @@ $(ECO2_DIR)/6_1_mapped.odb: $(ECO2_DIR)/map.stamp $(ECO2_START)
 	yosys -q -p "$(foreach lib,$(SEQ_LIBS) $(LOGIC_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO2_NETLIST); \
 	  write_json $(ECO2_DIR)/eco_netlist.json" > $(ECO2_DIR)/map.log 2>&1 || { tail -20 $(ECO2_DIR)/map.log; exit 1; }
 	ECO_START=$(ECO2_START) ECO_NETLIST_JSON=$(ECO2_DIR)/eco_netlist.json ECO_PATCHED=$@ \
-	  ECO_NETS=$(ECO2_DIR)/eco_nets.txt ECO_MAPPING=$(ECO2_DIR)/eco_mapping.txt ECO_LAYERS="M1 $(ECO2_LAYERS)" \
+	  ECO_NETS=$(ECO2_DIR)/eco_nets.txt ECO_MAPPING=$(ECO2_DIR)/eco_mapping.txt ECO_LAYERS=M1-$(lastword $(subst -, ,$(ECO2_LAYERS))) \
 	  $(OPENROAD_PYTHON) scripts/eco_spares.py >> $(ECO2_DIR)/map.log 2>&1 || { grep "^ECO" $(ECO2_DIR)/map.log; exit 1; }
 	@grep "^ECO" $(ECO2_DIR)/map.log
 
@@ -66,7 +66,7 @@ $(ECO2_DIR)/route.stamp: $(ECO2_DIR)/6_1_mapped.odb FORCE
 
 $(ECO2_DIR)/5_3_eco.odb: $(ECO2_DIR)/route.stamp
 	ECO_ROUTE_INPUT=$(ECO2_DIR)/6_1_mapped.odb ECO_ROUTE_NETS=$(ECO2_DIR)/eco_nets.txt ECO_ROUTE_OUTPUT=$@ \
-	  ECO_ROUTE_LAYERS="$(ECO2_LAYERS)" ECO_ROUTE_WORK=$(ECO2_DIR)/route \
+	  ECO_ROUTE_LAYERS="$(ECO2_LAYERS)"\
 	  $(OPENROAD_PYTHON) scripts/eco_route.py > $(ECO2_DIR)/route.log 2>&1 || { grep "^ECO" $(ECO2_DIR)/route.log; tail -20 $(ECO2_DIR)/route.log; exit 1; }
 	@grep "^ECO" $(ECO2_DIR)/route.log
 
@@ -106,9 +106,34 @@ $(ECO2_DIR)/views.done: $(ECO2_DIR)/6_final.gds $(ECO2_DIR)/1_synth.v $(VIEWS_DI
 
 eco2-views: $(ECO2_DIR)/views.done
 
+# SELF-TEST
+# The mapping must refuse a change whose taken pin is not on the net it names, and the route must refuse a
+# list that leaves out a net whose wiring was destroyed.
+ECO2_BROKEN_DIR = $(ECO2_DIR)/selftest
+
+.PHONY: eco2-selftest
+eco2-selftest: $(ECO2_DIR)/6_1_mapped.odb
+	@mkdir -p $(ECO2_BROKEN_DIR)
+	yosys -q -p "$(foreach lib,$(SEQ_LIBS) $(LOGIC_LIBS),read_liberty -lib $(lib);) \
+	  read_verilog tests/cases/eco_broken/eco.v; write_json $(ECO2_BROKEN_DIR)/eco.json"
+	@if ECO_START=$(ECO2_START) ECO_NETLIST_JSON=$(ECO2_BROKEN_DIR)/eco.json ECO_PATCHED=$(ECO2_BROKEN_DIR)/mapped.odb \
+	  ECO_NETS=$(ECO2_BROKEN_DIR)/nets.txt ECO_MAPPING=$(ECO2_BROKEN_DIR)/mapping.txt \
+	  $(OPENROAD_PYTHON) scripts/eco_spares.py > $(ECO2_BROKEN_DIR)/map.log 2>&1; then \
+	  echo "eco2-selftest: the mapping passed a faulty change"; exit 1; fi
+	@grep "^ECO ERROR" $(ECO2_BROKEN_DIR)/map.log
+	@grep -q "^ECO ERROR: output follow_tage: .* is on .*, not on the net of" $(ECO2_BROKEN_DIR)/map.log \
+	  || { echo "eco2-selftest: the mapping failed for another reason"; exit 1; }
+	head -n -1 $(ECO2_DIR)/eco_nets.txt > $(ECO2_BROKEN_DIR)/short_nets.txt
+	@if ECO_ROUTE_INPUT=$(ECO2_DIR)/6_1_mapped.odb ECO_ROUTE_NETS=$(ECO2_BROKEN_DIR)/short_nets.txt \
+	  ECO_ROUTE_OUTPUT=$(ECO2_BROKEN_DIR)/routed.odb ECO_ROUTE_LAYERS="$(ECO2_LAYERS)" \
+	  $(OPENROAD_PYTHON) scripts/eco_route.py > $(ECO2_BROKEN_DIR)/route.log 2>&1; then \
+	  echo "eco2-selftest: the route passed a list that leaves out a changed net"; exit 1; fi
+	@grep "^ECO ROUTE ERROR" $(ECO2_BROKEN_DIR)/route.log
+	@echo "eco2-selftest: failed as it should"
+
 # OWN CHECKS
 # The chains are those of the spare base, which the ECO keeps.
-eco2-checks:
+eco2-checks: eco2-selftest
 	DESIGN_JSON=$(ECO2_SOURCE)/design.json $(ECO2_CHECKS) scripts/xcheck.sh
 	$(ECO2_CHECKS) python3 scripts/scan_shift.py --chains $(SPARE_DIR)/scan_chains.txt
 	$(ECO2_CHECKS) python3 scripts/clock_report.py

@@ -89,6 +89,13 @@ grade-compare: grade
 	$(call study,$(GRADE_DIR),$(GRADE),func,300,grade_func_$(GRADE))
 	$(call study,$(GRADE_DIR),$(GRADE),shift,9000,grade_shift_$(GRADE))
 
+# The same classes on the spare base and on the metal-only ECO of 2.1, against the grade's.
+.PHONY: spare-compare
+spare-compare: spare
+	@mkdir -p $(STUDY_DIR)
+	$(call study,$(SPARE_DIR),$(GRADE),func,300,spare_func_$(GRADE))
+	$(call study,build/vbp_eco2,$(GRADE),func,300,eco2_func_$(GRADE))
+
 # OWN CHECKS
 # The checks of 1.0 on the grade: the four-state run on the patched RTL, the rest on the grade's database
 # and views, and the floorplan check with the grade's settings.

@@ -7,13 +7,25 @@ foreach lib [concat $::env(SEQ_LIBS) $::env(LOGIC_LIBS)] {
 read_liberty -lib $::env(MACRO_LIB)
 
 # ELABORATION
-read_slang --top $::env(TOP) {*}$::env(RTL_FILES)
+set keep_modules [expr {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) eq "1"}]
+if {$keep_modules} {
+  read_slang --top $::env(TOP) --keep-hierarchy {*}$::env(RTL_FILES)
+} else {
+  read_slang --top $::env(TOP) {*}$::env(RTL_FILES)
+}
 setattr -unset init
 hierarchy -check -top $::env(TOP)
 
 # GENERIC SYNTHESIS
-# The stock adder map and the early ABC pass gave slow ASAP7 logic, so both are left out here.
-synth -top $::env(TOP) -flatten -noabc
+# The stock adder map and the early ABC pass gave slow ASAP7 logic, so both are left out here. A base for
+# metal-only changes keeps its modules until they are mapped, so that a module left unchanged maps to the
+# same gates when a changed copy of the RTL is synthesized for the equivalence check. Flat mapping lets ABC
+# restructure the value hashes differently on each run, and the proof of two such XOR trees does not end.
+if {$keep_modules} {
+  synth -top $::env(TOP) -noabc
+} else {
+  synth -top $::env(TOP) -flatten -noabc
+}
 opt_clean -purge
 
 # REGISTER NAMES
@@ -39,6 +51,10 @@ foreach lib $::env(LOGIC_LIBS) {
   lappend liberty -liberty $lib
 }
 abc -D $::env(ABC_DELAY_PS) {*}$liberty {*}$dont_use -constr $constraints
+if {$keep_modules} {
+  flatten
+  opt_clean -purge
+}
 setundef -zero
 
 # CLEANUP

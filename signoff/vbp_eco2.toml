@@ -34,7 +34,8 @@ output_ns = [0.0, 0.500]
 
 # FROZEN
 # The 2.1 change is a metal-only ECO on the routed spare base: the same cells in the same places, the pins,
-# outline and clock tree of the base, and no wire or via above M4.
+# outline and clock tree of the base, and no wire or via above M4. M1 is left off the list because the new
+# V1 vias carry M1 enclosures, which count as M1 shapes.
 [frozen]
 start = "build/vbp_1000_spare/6_final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
