@@ -354,7 +354,7 @@ Late changes in this design touch the select and the final registers, the index 
 
 A cluster has 18 cells. All are LVT, the flavour of the flops and the clock tree, with the drive that synthesis uses for such gates. The xp sizes are kept out of synthesis, so x1 is the smallest drive a changed path would otherwise have.
 
-The clusters stand on a 5 x 5 grid over the core box, at the centres of its cells (a pitch of 29.1 um by 28.8 um). A grid point on a macro or its halo moves to the nearest edge of that keep-out, and a point in the notch is dropped unless it lies within half a pitch of the notch's edges, in which case it moves out across the nearer edge. That leaves 21 clusters, 378 cells, about 2.8% of the placed cells of the grade's size (13,149 cells in run grade-2). Every register then lies within about 32 um of the centre of a cluster, measured along the axes. Twelve points move off macros into the channels between the banks, where the tables' counters and training registers sit. The floorplan check holds the share between 2 and 3% and the distance under 40 um, on the newest placed database.
+The clusters stand on a 5 x 5 grid over the core box, at the centres of its cells (a pitch of 29.1 um by 28.8 um). A grid point on a macro or its halo moves to the nearest edge of that keep-out, and a point in the notch is dropped unless it lies within half a pitch of the notch's edges, in which case it moves out across the nearer edge. Ten points move off macros into the channels between the banks, where the tables' counters and training registers sit, five move out across the notch's edges, and the four deep in the notch are dropped. That leaves 21 clusters and 378 cells, 2.5% of the 15,356 placed cells of the routed spare base (run spare-3, ``runs/18_spare_base.rst``), and every register lies within 32 um of the centre of a cluster, measured along the axes. The floorplan check holds the share between 2 and 3% and the distance under 40 um, on the newest placed database.
 
 The spares are added after the repair that follows global placement, so that tie-fanout repair leaves their tie nets whole, and detailed placement legalizes them with the rest. Each cluster has one TIELOx1, whose output drives every input of the cluster, the flop's D, SE and SI included. Outputs are left open. The gates and the tie nets are dont_touch, so that later repair neither sizes nor buffers them. The flop is left free, since the tree builder stops on a dont_touch sink. Its CLK is on clk_core, so the tree gives it a leaf and balances it with the other registers, and it sits on no scan chain.
 

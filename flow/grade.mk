@@ -68,6 +68,10 @@ spare-checks:
 	$(SPARE_CHECKS) openroad -python -no_init -exit scripts/cell_report.py
 	$(SPARE_MAKE) -o $(SPARE_DIR)/6_final.gds check-floorplan readback-selftest handoff-sdc-check \
 	  handoff-mode-sdc-check handoff-sdc-selftest
+	@mkdir -p $(CHECKS_DIR)/selftest
+	sed 's/INVx1_ASAP7_75t_L:2/INVx1_ASAP7_75t_L:3/' flow/config_spare.mk > $(CHECKS_DIR)/selftest/config_spare_wrong.mk
+	$(call expect_failure,FLOW_SETTINGS="flow/config.mk flow/config_$(GRADE).mk $(CHECKS_DIR)/selftest/config_spare_wrong.mk" \
+	  BUILD_DIR=$(SPARE_DIR) $(OPENROAD_PYTHON) scripts/check_floorplan.py,check_floorplan_spare,"MISS cluster spare_00 holds")
 
 # STUDY
 # Setup paths by class at SS: the routed 1.1 database under the grade's constraints in both modes and under

@@ -33,6 +33,23 @@ vbp_1000,setup_slack_ns,0.032465
 vbp_1000,synth_cells,10537
 vbp_1000,timed_endpoints,12118
 vbp_1000,wire_length_um,147054
+vbp_1000_spare,bench_fetch_to_final_cycles,5
+vbp_1000_spare,bench_flush_to_prediction_cycles,2
+vbp_1000_spare,bench_predictions_per_kcycle,1000
+vbp_1000_spare,bench_trained_blocks_per_kcycle,1000
+vbp_1000_spare,cell_area_um2,2214.82
+vbp_1000_spare,core_area_um2,20943.6
+vbp_1000_spare,die_area_um2,21573.4
+vbp_1000_spare,excepted_endpoints,880
+vbp_1000_spare,exceptions,12
+vbp_1000_spare,hold_slack_ns,0.008189
+vbp_1000_spare,max_delays_ns,1
+vbp_1000_spare,period_ns,1
+vbp_1000_spare,power_mw,89.6217
+vbp_1000_spare,setup_slack_ns,0.04047
+vbp_1000_spare,synth_cells,12482
+vbp_1000_spare,timed_endpoints,12206
+vbp_1000_spare,wire_length_um,147813
 vbp_eco1,bench_fetch_to_final_cycles,5
 vbp_eco1,bench_flush_to_prediction_cycles,2
 vbp_eco1,bench_predictions_per_kcycle,1000
@@ -50,3 +67,20 @@ vbp_eco1,setup_slack_ns,0.05323
 vbp_eco1,synth_cells,10537
 vbp_eco1,timed_endpoints,12118
 vbp_eco1,wire_length_um,147565
+vbp_eco2,bench_fetch_to_final_cycles,5
+vbp_eco2,bench_flush_to_prediction_cycles,2
+vbp_eco2,bench_predictions_per_kcycle,1000
+vbp_eco2,bench_trained_blocks_per_kcycle,1000
+vbp_eco2,cell_area_um2,2214.82
+vbp_eco2,core_area_um2,20943.6
+vbp_eco2,die_area_um2,21573.4
+vbp_eco2,excepted_endpoints,880
+vbp_eco2,exceptions,12
+vbp_eco2,hold_slack_ns,0.008189
+vbp_eco2,max_delays_ns,1
+vbp_eco2,period_ns,1
+vbp_eco2,power_mw,89.6231
+vbp_eco2,setup_slack_ns,0.040456
+vbp_eco2,synth_cells,12493
+vbp_eco2,timed_endpoints,12206
+vbp_eco2,wire_length_um,148009

@@ -58,7 +58,10 @@ def write_listing(database, listing):
             if master.isBlock():
                 kind = "macro"
             elif inst.getName().startswith("spare_"):
-                used = any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms())
+                # A cluster's tie cell drives its spares' inputs, so only other spares with an output net count
+                # as in use.
+                used = not master.getName().startswith("TIE") and \
+                    any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms())
                 kind = "used_spare" if used else "spare"
             elif master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.getType().startswith("ENDCAP"):
                 kind = "physical"

@@ -47,7 +47,7 @@ RULES = [
     ("crossings", lambda start, end, clocks: clocks[0] != clocks[1]),
     ("reset fan-out from core_rst_n", lambda start, end, clocks: start in ("core_rst_n", "hresetn")),
     ("port paths", lambda start, end, clocks: "/" not in end),
-    ("event counters", lambda start, end, clocks: re.match(r"(live_counts|counts)\[", end)),
+    ("event counters", lambda start, end, clocks: re.match(r"(u_counters\.)?(live_counts|counts)\[", end)),
     ("value feed into the history", lambda start, end, clocks: start.startswith(("value_", "u_history."))),
     ("retire to training and masked writes",
      lambda start, end, clocks: start.startswith(("retire_", "u_train.", "u_checkpoint.u_retire_copy"))

@@ -303,7 +303,12 @@ for chain in chains:
         problems.append(f"chain {index} has {inverters} inverters between its stages")
     print(f"SCAN chain {index}: {len(traced)} stages traced, {chain['domain']}, "
           f"last {traced[-1] if traced else 'none'}")
+# Spare flops of a base for metal-only changes stay off the chains until a change uses one.
 unchained = {name for name in masters if is_scan_flop(name)} - {name for chain in chains for name in chain["flops"]}
+spares = {name for name in unchained if name.startswith("spare_")}
+if spares:
+    print(f"SCAN {len(spares)} spare flops are on no chain, as planned")
+unchained -= spares
 if unchained:
     problems.append(f"{len(unchained)} scan flops are on no chain, for example {sorted(unchained)[0]}")
 

@@ -52,9 +52,8 @@ reason = "the entry and chooser hashes use offset bits 5 to 1 only"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["status_core_reset", "u_cdc.clear_ack", "u_cdc.clear_req", "u_cdc.config_ack", "u_cdc.config_req",
-        "u_cdc.core_reset_status", "u_cdc.hclk_reset_status", "u_cdc.hclk_reset_sync", "u_cdc.loaded",
-        "u_cdc.snapshot_ack", "u_cdc.snapshot_req"]
+from = ["u_cdc.clear_ack", "u_cdc.clear_req", "u_cdc.config_ack", "u_cdc.config_req", "u_cdc.core_reset_status",
+        "u_cdc.hclk_reset_status", "u_cdc.loaded", "u_cdc.snapshot_ack", "u_cdc.snapshot_req"]
 reason = "four-phase request and acknowledge levels, the LOADED level and each domain's reset status, each through a two-stage vbp_sync"
 
 [[crossing]]

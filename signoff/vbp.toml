@@ -1,4 +1,4 @@
-include = ["signoff/vbp.limits.toml", "signoff/vbp.common.toml", "signoff/vbp.900mhz.toml"]
+include = ["signoff/vbp.limits.toml", "signoff/vbp.common.toml", "signoff/vbp.900mhz.toml", "signoff/vbp.flat.toml"]
 design = "design.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = ["signoff/vbp_1000.limits.toml", "signoff/vbp.common.toml"]
+include = ["signoff/vbp_1000.limits.toml", "signoff/vbp.common.toml", "signoff/vbp.modules.toml"]
 design = "build/vbp_1000/src/design.json"
 
 [vars]
