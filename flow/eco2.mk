@@ -49,10 +49,11 @@ $(ECO2_DIR)/1_synth.v: $(ECO2_SOURCE)/design.json FORCE
 	$(ECO2_MAKE) synth
 
 # MAPPING
-$(ECO2_DIR)/map.stamp: FORCE
+# The spare base is made by a make of its own, so the mapping waits for that make.
+$(ECO2_DIR)/map.stamp: spare FORCE
 	$(call stamp,$(ECO2_START) $(ECO2_NETLIST) scripts/eco_spares.py,ECO2_LAYERS)
 
-$(ECO2_DIR)/6_1_mapped.odb: $(ECO2_DIR)/map.stamp $(ECO2_START)
+$(ECO2_DIR)/6_1_mapped.odb: $(ECO2_DIR)/map.stamp
 	yosys -q -p "$(foreach lib,$(SEQ_LIBS) $(LOGIC_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO2_NETLIST); \
 	  write_json $(ECO2_DIR)/eco_netlist.json" > $(ECO2_DIR)/map.log 2>&1 || { tail -20 $(ECO2_DIR)/map.log; exit 1; }
 	ECO_START=$(ECO2_START) ECO_NETLIST_JSON=$(ECO2_DIR)/eco_netlist.json ECO_PATCHED=$@ \
