@@ -81,6 +81,7 @@ $(ECO2_DIR)/6_final.odb: $(ECO2_DIR)/finish.stamp
 	@grep "^FINISH" $(ECO2_DIR)/finish.log
 
 $(ECO2_DIR)/klayout.lyt: $(BUILD_DIR)/klayout.lyt
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/klayout.lyt flow/layout_units.py flow/layout_picture.py
