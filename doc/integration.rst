@@ -3,7 +3,75 @@ Integration
 
 VBP reaches core assembly as one flat hard block, ``vbp``, in ASAP7. Its outline is an L that wraps the north-east notch where TAGE sits, and it holds 24 fakeregfile_128x64 macros. Signals use M1 to M7, and the supply comes in on M8 and M9. Its ports and registers are specified in the interface specification (``interface.rst``) and its structure in the plan (``plan.rst``). These notes give what the core needs to place, connect, clock and time the block.
 
-The block comes in two speed grades with one function and one abstract: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (release 2.0, the current one). Release 1.1 changed one rule at the ports: when tage_valid is low in t+4, every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken (``interface.rst``, Prediction). tage_valid may therefore be low in t+4 of a block in 1.1. Nothing else changes at the ports. The change was made as an ECO on the routed 1.0 layout (``runs/12_eco_1_1.rst``): 39 cells added, 16 removed, no cell moved, pins, outline and clock tree unchanged, and the abstract is the same file as 1.0's. The 1.1 views also fix three faults of the 1.0 views (H1 to H3 in ``design_review.rst``), described below.
+The block comes in two speed grades with one abstract: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0 and 2.1). Release 2.1, the current one, is the 1.0 GHz grade with spare cells and one more rule at the ports, described below. Release 1.1 changed one rule at the ports: when tage_valid is low in t+4, every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken (``interface.rst``, Prediction). tage_valid may therefore be low in t+4 of a block in 1.1. Nothing else changes at the ports. The change was made as an ECO on the routed 1.0 layout (``runs/12_eco_1_1.rst``): 39 cells added, 16 removed, no cell moved, pins, outline and clock tree unchanged, and the abstract is the same file as 1.0's. The 1.1 views also fix three faults of the 1.0 views (H1 to H3 in ``design_review.rst``), described below.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 1.0 GHz grade built again with clusters of spare cells (the spare base, ``runs/18_spare_base.rst``), with one rule changed by a metal-only ECO on that base (``runs/19_eco_2_1.rst``). It drops into the place of 1.0, 1.1 and 2.0: its ``vbp.lef`` is the same file as 1.0's (``make eco2-views`` diffs them). ``make eco2-views`` writes its views into ``build/vbp_eco2/views/``, with the same files as 2.0's, read back in the same way. Only the function at ``final_*`` and timing differ:
+
+- While TAGE answers for a block (tage_valid high in t+4), a branch whose provider counter is 3 or 4 takes TAGE's direction with final_override 0, whatever its chooser counter holds (``interface.rst``, Prediction). final_confident, the checkpoint, training and every cycle bound are those of 2.0.
+- The SDC files are those of 2.0, with the same periods and budgets.
+- The Liberty models, netlist, SPEF and macro clock arrivals describe the new layout. One register per clock follows sign-off's reference within 0.305 ps at SS, TT and FF, so the file of each mode is written.
+- The spare base maps each module on its own, which keeps 22 registers that flat synthesis merged. The chains hold 2,121 flops, 161 in chains 0 to 7 and 9, 166 in chain 8, 155 in chain 10 and 351 in chain 11, so chain lengths differ from 2.0's. The 21 spare flops are clocked from clk_core and lie on no chain.
+
+The clock figures and the port slacks under the model's constraints (``summary.txt`` of run eco2-2, against run grade-2 of 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+   * - clk_core mean flop arrival, SS / TT / FF
+     - 257.6 / 194.6 / 159.1 ps
+     - 256.4 / 193.6 / 158.1 ps
+   * - clk_core insertion, SS / TT / FF
+     - 265.9 / 202.3 / 166.5 ps
+     - 262.9 / 199.4 / 163.5 ps
+   * - clk_core skew over flops and macro pins, SS / TT / FF
+     - 31.0 / 29.2 / 27.9 ps
+     - 29.2 / 27.1 / 25.5 ps
+   * - hclk mean arrival, SS / TT / FF
+     - 127.5 / 94.9 / 76.3 ps
+     - 128.9 / 96.3 / 77.6 ps
+   * - Setup slack at SS: tage_*, final_*, fetch_*, retire_*
+     - 269.5, 335.8, 349.5, 250.6 ps
+     - 353.8, 312.9, 263.4, 249.6 ps
+   * - Setup slack at SS: value_*, flush_*, core_rst_n
+     - 81.1, 174.4, 42.4 ps
+     - 49.4, 182.1, 56.4 ps
+   * - Hold slack at FF: tage_*, fetch_*, retire_*, value_*, flush_*
+     - 12.7, 5.1, 8.6, 15.9, 16.1 ps
+     - 15.3, 13.7, 12.3, 17.7, 16.6 ps
+   * - Worst hold slack of the block at FF, func and shift
+     - 5.1 and 5.1 ps
+     - 8.2 and 8.2 ps
+
+The worst hold at FF under the model's constraints is 8.2 ps in 2.1, the margin that the spare base's routed ECO repaired to. In 2.0 the repair ended at 8.3 ps and the views read 5.1 ps on ``fetch_id[5]`` to ``lookup_id[5]``. The model's constraints put the port budgets after the register nearest the mean clock arrival, and the SDC picks it when it is read. The ECO session read the SDC before the parasitics and took ``decide_branch_valid[0]``, the views' sessions read it after the SPEF and took ``g_table[0].u_table.field_data[14]``, and their early latencies at FF are 151.0 and 147.9 ps. That moved every clk_core input's arrival by 3.2 ps, with the data delay (39.6 ps) the same in both. The spare base's ECO reads the SDC after its parasitics, as the views do. The 2.0 views are unchanged, so their 5.1 ps stands for 2.0.
+
+The select's new gates are fed by the provider counter and chooser registers, and their paths into final_taken and final_override keep 555.9 ps of setup slack or more at SS. The tage_* paths are unchanged by the ECO.
+
+Leakage at TT with each sign-off run's activity (``make leakage``, run eco2-2 and grade-2), in uW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 2.0
+     - 2.1
+   * - 24 macros (typical-only view, estimate)
+     - 3093.6
+     - 3093.6
+   * - Standard cells
+     - 14.9
+     - 17.1
+   * - of which SLVT
+     - 4.5 (445 cells)
+     - 6.4 (511 cells)
+   * - of which spare cells
+     - 0
+     - 0.4 (378 cells)
 
 Speed grade of 1.0 GHz
 ----------------------
@@ -50,7 +118,7 @@ The clock figures and the port slacks under the model's constraints (``summary.t
      - 8.2 and 9.1 ps
      - 5.1 and 5.1 ps
 
-The grade's worst hold at FF under the model's constraints is 5.1 ps (``fetch_*``), the flow's own margin, so the core's hold margin on the fetch ports must come from its own side. Sign-off, with the drivers on the inputs, gives 7.2 ps at FF. The grade's port paths carry the same OCV losses as 1.1's, so the model-against-flat table below holds for its ports in kind, though it was measured on 1.1.
+The grade's worst hold at FF under the model's constraints is 5.1 ps (``fetch_*``), the flow's own margin, so the core's hold margin on the fetch ports must come from its own side. Sign-off, with the drivers on the inputs, gives 7.2 ps at FF. The cause of the 3.2 ps between the repair's 8.3 ps and the views' 5.1 ps is given under Release 2.1.
 
 Views
 -----
@@ -234,7 +302,7 @@ Port timing
 
 The models are written with the SDC's port delays, loads and derates set aside, as ``write_timing_model`` does. The model's constraints (``handoff/vbp_model_<mode>.sdc`` in the build folder) have no driving cell on the data inputs, because the writer would count the driver into every arc and hide hold at the level above. The clock ports keep their BUFx4_ASAP7_75t_R driver, so the clock tree inside the model has the slew that sign-off saw. Each model carries the block's insertion on clk_core and hclk as ``min_clock_tree_path`` and ``max_clock_tree_path``, and its setup, hold and clock-to-output arcs count from the block's pin. The core must therefore time the block with propagated clocks. With ideal clocks OpenSTA moves the clock edge at the pin earlier by that insertion.
 
-``write_timing_model`` leaves the derates out. A model written with the derates set and one written with them unset were the same file apart from the library name, so the models cannot carry OCV (H3). ``summary.txt`` lists beside them, as ``PORTS`` lines, the slack of each budget group in the flat block with the 5% derate, under the model's constraints. The read-back times each model in a shell with the budgets put after the mean clock arrival (``READBACK`` lines of ``readback_<mode>_<corner>.log``). Figures of 1.1 from run eco1-dev, func mode, in ps:
+``write_timing_model`` leaves the derates out. A model written with the derates set and one written with them unset were the same file apart from the library name, so the models cannot carry OCV (H3). ``summary.txt`` lists beside them, as ``PORTS`` lines, the slack of each budget group in the flat block with the 5% derate, under the model's constraints. The read-back times each model in a shell with the budgets put after the mean clock arrival (``READBACK`` lines of ``readback_<mode>_<corner>.log``). ``make port-table`` (``scripts/port_slack_table.py``) collects both for a build's views. Figures of 2.1 from run eco2-2, func mode, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -245,67 +313,69 @@ The models are written with the SDC's port delays, loads and derates set aside, 
      - Hold slack at FF, model
      - Hold slack at FF, flat with OCV
    * - ``tage_*``
-     - 307.2
-     - 258.8
-     - 54.2
-     - 31.4
+     - 394.2
+     - 353.8
+     - 37.3
+     - 15.3
    * - ``final_*``
-     - 495.4
-     - 503.4
-     - 56.6
-     - 42.1
+     - 310.2
+     - 312.9
+     - 65.4
+     - 50.9
    * - ``fetch_*``
-     - 366.4
-     - 323.5
-     - 31.8
-     - 9.7
+     - 305.8
+     - 263.4
+     - 35.7
+     - 13.7
    * - ``retire_*``
-     - 324.5
-     - 284.7
-     - 34.3
-     - 12.2
+     - 288.6
+     - 249.6
+     - 34.4
+     - 12.3
    * - ``value_*``
-     - 162.4
-     - 128.4
-     - 37.0
-     - 14.9
+     - 84.5
+     - 49.4
+     - 39.8
+     - 17.7
    * - ``flush_*``
-     - 268.9
-     - 229.0
-     - 38.1
-     - 15.8
+     - 221.9
+     - 182.1
+     - 38.8
+     - 16.6
    * - ``core_rst_n``
-     - 106.6
-     - 59.2
-     - 60.0
-     - 37.2
+     - 101.6
+     - 56.4
+     - 42.7
+     - 20.3
    * - ``hresetn``
-     - 905.4
-     - 862.7
-     - 62.5
-     - 49.1
+     - 932.5
+     - 891.3
+     - 29.3
+     - 17.5
    * - ``ahb_*`` inputs
-     - 940.3
-     - 899.1
-     - 31.4
-     - 19.8
+     - 955.6
+     - 915.3
+     - 26.2
+     - 14.8
    * - ``ahb_*`` outputs
-     - 1283.7
-     - 1289.5
-     - 57.7
-     - 45.7
+     - 1278.6
+     - 1285.0
+     - 57.1
+     - 45.1
    * - ``scan_in`` 0 to 10
-     - 325.3
-     - 286.0
-     - 41.5
-     - 19.5
+     - 261.0
+     - 221.3
+     - 35.8
+     - 13.9
    * - ``scan_out`` 0 to 10
-     - 268.2
-     - 271.0
-     - 97.4
-     - 80.0
+     - 186.7
+     - 190.1
+     - 96.1
+     - 78.4
 
-The OCV costs up to 47.4 ps of setup slack at a port (``core_rst_n`` at SS) and up to 22.8 ps of hold slack (``tage_*`` and ``core_rst_n`` at FF). With OCV the smallest hold slacks at FF are 9.7 ps on ``fetch_*``, 12.2 ps on ``retire_*``, 14.9 ps on ``value_*`` and 15.8 ps on ``flush_*``. The core must not launch these ports earlier than the mean arrival, and should time the block flat (``vbp.v`` with the SPEF and the SDC of the corner) where its own hold margin is thin. The change of 1.1 costs the tage_* group 76 ps of setup slack at SS (258.8 ps, against 334.8 ps in 1.0).
+In 2.1 the OCV costs up to 45.2 ps of setup slack at a port and up to 22.4 ps of hold slack, both on ``core_rst_n``. With OCV the smallest hold slacks at FF are 12.3 ps on ``retire_*``, 13.7 ps on ``fetch_*``, 15.3 ps on ``tage_*`` and 16.6 ps on ``flush_*``. The core must not launch these ports earlier than the mean arrival, and should time the block flat (``vbp.v`` with the SPEF and the SDC of the corner) where its own hold margin is thin. The flat scan rows cover chain 11 on hclk as well, the model rows chains 0 to 10 only.
+
+In 1.1 (run eco1-dev) the same table gave up to 48.4 ps of setup lost to OCV (``tage_*``, 307.2 ps in the model against 258.8 ps flat) and up to 22.8 ps of hold (``tage_*`` and ``core_rst_n``), with the smallest flat hold slacks at FF of 9.7 ps on ``fetch_*`` and 12.2 ps on ``retire_*``. The change of 1.1 cost the tage_* group 76 ps of setup slack at SS (258.8 ps, against 334.8 ps in 1.0). On 2.0 (run grade-2) a trial of the same script gave 5.1 ps flat and 26.6 ps in the model for ``fetch_*`` hold at FF, and up to 45.7 ps of setup lost to OCV on ``core_rst_n``.
 
 In 1.0 the views session at FF read -0.7 ps of hold on ``scan_in[8]`` to the scan input of ``live_counts[2]``, because the model's constraints remove the data ports' drivers and the flow had repaired hold with them (H2). The 1.1 ECO repaired against the model's constraints with an 8 ps margin. Under them the worst hold slack of the whole block at FF is now 8.2 ps in func and 9.1 ps in shift (``TIMING views``), and sign-off, with the drivers, gives 8.2 ps in func and 9.1 ps in shift, so every port hold path keeps the flow's 5 ps margin under both.
 

@@ -316,3 +316,63 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 1977
      - 16_release_2_0
+   * - weak-on-2.0 (bench of 2.1 on the 2.0 RTL)
+     - 5
+     - bench, run weak fails at trace cycle 473 as it should
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17_weak_on_2_0
+   * - spare-1
+     - 5
+     - routed ECO, stopped on the tie cell's and tie net's shared SPEF name
+     - +16.3
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - 18_spare_base
+   * - spare-2
+     - 5
+     - views, flat synthesis
+     - +43.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 2026
+     - 18_spare_base
+   * - eco2-1 (on spare-2)
+     - 5
+     - frozen fails on M1 (V1 enclosures), equiv undecided on history[1], [3], [5]
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 2026
+     - 19_eco_2_1
+   * - spare-3
+     - 5
+     - sign-off of vbp_1000_spare, SIGNOFF PASS
+     - +40.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 2215
+     - 18_spare_base
+   * - eco2-2 (on spare-3)
+     - 5
+     - sign-off of vbp_eco2, SIGNOFF PASS, 18 nets rerouted, no cell changed
+     - +40.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 2215
+     - 19_eco_2_1

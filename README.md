@@ -1,14 +1,22 @@
 # Baikonur-VBP
 
-Baikonur-VBP is a value-correlated branch predictor that sits beside a server core's TAGE predictor. Every clk_core cycle it looks up one 64-byte fetch block with up to two conditional branches in five tagged tables, indexed by hashes of the block address and a 48-bit history of load and compare values, and a chooser takes its direction or TAGE's at the override stage. Every cycle it trains on one retired block. It comes in two speed grades with the same function, outline and pins: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (release 2.0). It is one flat ASAP7 block, `vbp`, with 24 fakeregfile_128x64 two-port macros in an L-shaped outline of 147.42 x 146.34 um around TAGE, and an AHB-Lite port on a 400 MHz hclk for its enable, hash seeds, table clear and event counters.
+Baikonur-VBP is a value-correlated branch predictor that sits beside a server core's TAGE predictor. Every clk_core cycle it looks up one 64-byte fetch block with up to two conditional branches in five tagged tables, indexed by hashes of the block address and a 48-bit history of load and compare values, and a chooser takes its direction or TAGE's at the override stage. Every cycle it trains on one retired block. It comes in two speed grades with the same outline and pins: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0 and 2.1). It is one flat ASAP7 block, `vbp`, with 24 fakeregfile_128x64 two-port macros in an L-shaped outline of 147.42 x 146.34 um around TAGE, and an AHB-Lite port on a 400 MHz hclk for its enable, hash seeds, table clear and event counters.
 
-![Routed layout of release 2.0, the 1.0 GHz grade (run grade-2): the L outline with the notch for TAGE, the 24 macros labelled by table and bank, and the standard cells coloured by the unit of the registers they feed, with the clock tree and hold buffers in their own colours; wires, taps and fill are not drawn](runs/layout_1000.png)
+![Routed layout of the spare base of release 2.1 (run spare-3), whose cells release 2.1 keeps: the L outline with the notch for TAGE, the 24 macros labelled by table and bank, the standard cells coloured by the unit of the registers they feed, the clock tree and hold buffers in their own colours, and the 21 spare-cell clusters in green, drawn a micron larger than the cells; wires, taps and fill are not drawn](runs/layout_spare.png)
 
-The picture of release 1.1 (run eco1-dev) is `runs/layout.png`. Both are written by `flow/layout_picture.py` in the GDS step.
+The pictures of release 2.0 (run grade-2) and release 1.1 (run eco1-dev) are `runs/layout_1000.png` and `runs/layout.png`. All are written by `flow/layout_picture.py` in the GDS step.
 
-Release 2.0 is the current one: the function of release 1.1 with clk_core at 1.000 GHz, the DDR5-8000 memory clock divided by four, laid out anew in the outline, pins and supply straps of 1.0. Release 2.0 is signed off: `make signoff` from a clean checkout of its release commit 4150091 gave SIGNOFF PASS for all three configurations, `vbp` (1.0), `vbp_eco1` (1.1) and `vbp_1000` (2.0), with the project's own checks passing on the three databases, and `signoff run --release` passed on all three (`runs/16_release_2_0.rst`). The same run rebuilt releases 1.0 and 1.1 with the same DEF and netlist as the 1.1 release run, and the grade byte for byte as its development run grade-2. Nothing is open in `signoff/pending`.
+Release 2.1 is the current one: the 1.0 GHz grade built again with spare-cell clusters, and one more rule at the ports made on that base by a metal-only ECO. While TAGE answers, a branch whose provider counter is 3 or 4 now takes TAGE's direction. Release 2.1 is signed off: `make signoff` from a clean checkout of its release commit gave SIGNOFF PASS for all five configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base) and `vbp_eco2` (2.1), with the project's own checks passing on every database, and `signoff run --release` passed on all five (`runs/20_release_2_1.rst`). The same run rebuilt 1.0, 1.1 and 2.0 with the DEF and netlist of the 2.0 release run. Nothing is open in `signoff/pending`.
+
+Release 2.0 is the function of release 1.1 with clk_core at 1.000 GHz, the DDR5-8000 memory clock divided by four, laid out anew in the outline, pins and supply straps of 1.0. `make signoff` from a clean checkout of its release commit 4150091 gave SIGNOFF PASS for `vbp`, `vbp_eco1` and `vbp_1000` (`runs/16_release_2_0.rst`).
 
 Release 1.1 changed one rule at the ports: when TAGE gives no answer for a block (tage_valid low in t+4), every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken. It was made as an ECO on the signed-off 1.0 layout, and its hand-off views fix three faults of 1.0's. `make signoff` from a clean checkout of its release commit d420e3f gave SIGNOFF PASS for `vbp` (1.0) and `vbp_eco1` (1.1), and `signoff run --release` passed on both (`runs/13_release_1_1.rst`).
+
+## Release 2.1
+
+The spare base is built by `make spare` into `build/vbp_1000_spare/`: the grade with `VBP_SPARES=1`, which reads `flow/config_spare.mk` on top of the grade's settings, so that 2.0 builds as before. `scripts/spares.py` adds 21 clusters of 18 cells (two inverters, two NAND2, two NOR2, AOI21, OAI21, AOI22, OAI22, two XOR2, two XNOR2, a buffer, a hold delay cell, a scan flop on clk_core and a tie-low cell) on a 5 x 5 grid over the L after the placement repair, with every input tied low, the gates dont_touch and the flops left to the tree builder. `doc/plan.rst` derives the cell types, the share and the grid. The base also maps each module on its own before flattening, so that a changed copy of the RTL maps every unchanged module to the same gates and the equivalence check of a metal-only change can end (`runs/18_spare_base.rst`), and its routed ECO reads the model's constraints after its parasitics, so that the delivered models keep the 8 ps hold margin that the repair sets.
+
+The change of 2.1 is `eco/03_weak_override.patch` on the 1.1 sources, with `eco/04_weak_override_bench.patch` for the model, the regenerated traces and the new bench run `weak`, which fails on the 2.0 RTL (`make bench-eco2-on-2-0`, `runs/17_weak_on_2_0.rst`). It was reviewed from the interface specification and the patch before the ECO (W1 to W21 in `doc/design_review.rst`). The metal-only ECO (`make eco2`, into `build/vbp_eco2/`) takes the gates of `eco/05_weak_override_eco.v`, eight of them, maps each onto the nearest free spare of its type (`scripts/eco_spares.py`) and routes only the 18 changed nets on M2 to M4, with every other net held as special wiring (`scripts/eco_route.py`). `signoff/vbp_eco2.toml` freezes base layers, pins, pin order, outline, clock tree and every layer from M5 up against the routed base, with goals set before the first ECO run (`runs/19_eco_2_1.rst`). A later metal-only change reuses the procedure with a new netlist in `ECO2_NETLIST` (`doc/plan.rst`, Metal-only changes).
 
 ## Release 2.0
 
@@ -26,6 +34,48 @@ The 1.1 views fix H1 to H3: self-contained SDC files that reproduce sign-off's p
 
 Release 1.0 is commit fbf8d8f. Its clean `make signoff` ended `SIGNOFF PASS vbp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the four-state run, scan shift, clock report, cell report and read-back self-test passing, and `signoff run signoff/vbp.toml --release` on the same build ended with the same line. Every target in its table below was met. The current rules still build its layout unchanged in `build/vbp/` (the same DEF and netlist), and build its views there by the 1.1 view rules (per-corner SDC files only, since no single register serves every corner on that layout). The views as delivered with 1.0 come from a checkout of fbf8d8f.
 
+## Targets of release 2.1
+
+Figures of the ECO are from run eco2-2 (`runs/19_eco_2_1.rst`: `signoff run signoff/vbp_eco2.toml --record`, `make eco2-checks` on `build/vbp_eco2`), and those of the base from run spare-3 (`runs/18_spare_base.rst`: `signoff run signoff/vbp_1000_spare.toml --record`, `make spare-checks` on `build/vbp_1000_spare`). The clean build of the release commit repeated them (`runs/20_release_2_1.rst`). Figures that rest on the macro's typical-only view are estimates.
+
+The metal-only ECO, release 2.1:
+
+| Target | Specification | Measured, 2.1 | Source |
+|---|---|---|---|
+| Cells added, removed, moved, resized | 0 each, a metal-only change | 0, 0, 0, 0 | signoff frozen and goals |
+| Nets rerouted | the change's 24 nets and a margin of 6, at most 30 | 18 | signoff goals |
+| Base layers, pins, pin order, outline, clock tree | unchanged | unchanged | signoff frozen |
+| Masks changed | M1 to M4 and V1 to V3 at most | M1 (V1 enclosures only), V1, M2, V2, M3, V3, M4; M5 to M9, V4 to V9 and Pad unchanged | signoff frozen, `scripts/eco_route.py` |
+| Spares used | from the base's clusters | 8 of 378, in clusters 06 and 11 | `scripts/eco_spares.py`, `scripts/cell_report.py` |
+| Equivalence with the resynthesized patched RTL | proved | 2,169 of 2,169 registers | signoff equiv |
+| Equivalence with the patched RTL | proved | 10,009 of 10,011 points; history[0] and [1] on 64 random runs of 20,000 cycles | signoff rtl |
+| Bench of 2.1, and run weak on the 2.0 RTL | pass, and fail | 14 of 14 pass; weak fails at trace cycle 473 | signoff bench, `make bench-eco2-on-2-0` |
+| Setup slack, SS, 1.000 ns, 5% OCV, func and shift | at least 0 | +40.5 ps func, +788.3 ps shift (estimate) | signoff slack |
+| Hold slack, SS and FF | at least 0 | +26.6 ps at SS, +8.2 ps at FF (estimate) | signoff slack |
+| Hold slack at FF under the model's constraints | at least the flow's 5 ps | 8.2 ps func and shift | `TIMING views` in `summary.txt` |
+| DRC, LVS, routing | clean | clean (DRC on 45 of 225 windows) | signoff drc, lvs, routing |
+| Abstract | equal to 1.0's | equal | `make eco2-views` |
+| Mutants caught, line and branch coverage of the patched RTL | 26 of 30, 14 of 20 control; 90% | 28 of 30, 20 of 20; 100%, 100% | signoff mutants, coverage |
+
+The spare base:
+
+| Target | Specification | Measured, base | Source |
+|---|---|---|---|
+| Spare cells | about 2 to 3% of the placed cells | 378 in 21 clusters of 18, 2.46% of 15,356 | `scripts/check_floorplan.py`, `scripts/cell_report.py` |
+| Largest distance from a register to its nearest cluster | at most 40 um, the plan's | 31.6 um, along the axes | `scripts/check_floorplan.py` |
+| Setup slack, SS, 1.000 ns, 5% OCV, func and shift | at least 0 | +40.5 ps func, +788.3 ps shift (estimate) | signoff slack |
+| Hold slack, SS and FF | at least 0 | +26.6 ps at SS, +8.2 ps at FF (estimate) | signoff slack |
+| clk_core skew over flops and the 48 macro clock pins | at most 80 ps | 29.1 ps at SS, 25.5 ps at FF (estimate) | `scripts/clock_report.py` |
+| clk_core insertion delay | at most 350 ps | 262.9 ps at SS, 163.5 ps at FF | `scripts/clock_report.py` |
+| Hold buffers | under 10% of cell area | 3.73% | `scripts/cell_report.py` |
+| SLVT cells | at most 25% | 3.41% | `scripts/cell_report.py` |
+| Leakage at TT | reported | macros 3093.6 uW (estimate), standard cells 17.1 uW, of which spares 0.4 uW | `make leakage` |
+| Static IR drop per rail, 2.22 mW per macro | at most 3% | VDD 1.37%, VSS 1.23% (estimate) | signoff ir |
+| Utilization over the L | reported, not held | 53.24% at the floorplan, 56.58% placed | `scripts/check_floorplan.py`, `scripts/cell_report.py` |
+| Placed standard cells | at most 24,000 | 15,356, of which 378 spares | `scripts/cell_report.py` |
+| Bounding box and abstract | the outline of 1.0 | 21,573 um2, LEF equal to 1.0's | signoff goals, `make spare-abstract` |
+| Mutants caught, line and branch coverage | 26 of 30, 14 of 20 control; 90% | 28 of 30, 20 of 20; 100%, 100% | signoff mutants, coverage |
+
 ## Targets of release 2.0
 
 Figures are from run grade-2 (`runs/15_grade_1000.rst`: `signoff run signoff/vbp_1000.toml --record` and `make grade-checks` on `build/vbp_1000`). The clean build of the release commit 4150091 repeated every one of them with the same layout (`runs/16_release_2_0.rst`). Figures that rest on the macro's typical-only view are estimates.
@@ -38,12 +88,13 @@ Figures are from run grade-2 (`runs/15_grade_1000.rst`: `signoff run signoff/vbp
 | Flush to first prediction with the restored history | at most 4 cycles | 2 | bench `workload` |
 | Setup slack, SS, 1.000 ns, 5% OCV, func and shift | at least 0 | +32.5 ps func, +822.2 ps shift (estimate) | signoff slack |
 | Hold slack, SS and FF, func and shift | at least 0 | +13.7 ps at SS, +7.2 ps at FF (estimate) | signoff slack |
-| Hold slack at FF under the model's constraints | at least the flow's 5 ps | 5.1 ps func and shift | `TIMING views` in `summary.txt` |
+| Hold slack at FF under the model's constraints | at least the flow's 5 ps | 5.1 ps func and shift, 3.2 ps under the repair's 8.3 ps (cause in `doc/integration.rst`) | `TIMING views` in `summary.txt` |
 | Hand-off SDC port slacks against sign-off | within 1 ps | 0.001 ps per corner, 0.344 ps for the file of each mode | `make handoff-sdc-check`, `make handoff-mode-sdc-check` |
 | clk_core skew over flops and the 48 macro clock pins | at most 80 ps | 31.0 ps at SS, 27.9 ps at FF (estimate) | `scripts/clock_report.py` |
 | clk_core insertion delay | at most 350 ps | 265.9 ps at SS, 166.5 ps at FF | `scripts/clock_report.py` |
 | Hold buffers | under 10% of cell area | 3.75% | `scripts/cell_report.py` |
-| SLVT cells | at most 25% | 3.38%, leakage 3.109 mW at TT as in 1.1 | `scripts/cell_report.py`, signoff power |
+| SLVT cells | at most 25% | 3.38% | `scripts/cell_report.py` |
+| Leakage at TT | reported | 3.108 mW: macros 3093.6 uW (estimate), standard cells 14.9 uW against 15.3 uW in 1.1 | signoff power, `make leakage` |
 | Static IR drop per rail, 2.22 mW per macro | at most 3% | VDD 1.30%, VSS 1.45% (estimate) | signoff ir |
 | Slew, capacitance, fanout | Liberty limits | met, worst slew 0.189 ns against 0.32 | signoff electrical |
 | DRC, LVS, routing | clean | clean (DRC on 45 of 225 windows) | signoff drc, lvs, routing |
@@ -116,14 +167,18 @@ Closed for 1.1: the change request with its review (E1 to E9), the RTL and test 
 
 Closed for 2.0: the study of 1.1 at 1.000 ns, the grade's constraints from the same table as 1.0's, its full implementation in the outline of 1.0 with its own sign-off configuration and views, and the grade in `make signoff` and CI.
 
+Closed for 2.1: the spare plan and the spare base, the weak-provider change with its review (W1 to W21), bench and patches, the metal-only ECO procedure and its run with frozen figures and goals, the views of 2.1, the cause of 2.0's hold gap under the model's constraints, the leakage split and the model-against-flat table on the 2.1 views.
+
 Limits that remain, for every configuration unless named:
 
 - The macro has a typical-only timing view and states no internal clock delay, so every figure that rests on it is an estimate.
 - The GDS holds empty macro cells, which core assembly must merge or keep as black boxes.
 - The port timing models are nominal, because the model writer drops the OCV derates.
 - DRC runs on 45 of the 225 windows that the sign-off command draws.
-- Sign-off's `rtl` check is not a full proof on 1.0 and 1.1. It proved 10,001 of its 10,002 compare points, and the next state of history[4] rests on 64 random runs of 20,000 cycles with no difference. On the grade's netlist (run grade-2) it proved every point, but a proof of one netlist says nothing of another.
-- No bench run places a clear start exactly in t+3 of a block (review E3).
+- Sign-off's `rtl` check is not a full proof on 1.0, 1.1, the spare base and 2.1. On 1.0 and 1.1 it proved 10,001 of its 10,002 compare points, and the next state of history[4] rests on 64 random runs of 20,000 cycles with no difference. On the spare base and 2.1 (per-module synthesis) history[0] and history[1] rest on such runs, 10,009 of 10,011 points being proved. On the grade's netlist (run grade-2) it proved every point, but a proof of one netlist says nothing of another.
+- No bench run places a clear start exactly in t+3 of a block (review E3), nor in t+3 or t+4 of a block with a weak provider (W20).
+- The metal-only ECO routes every changed net again whole. A change that taps a net wired above M4 would change those layers too, and should tap a local copy of the signal instead.
+- The spare base's per-module synthesis costs 1,829 logic cells and 192 um2 over the flat synthesis of 2.0, and 22 registers that flat synthesis merges (`runs/18_spare_base.rst`).
 
 ## Tools
 
@@ -133,15 +188,20 @@ The project needs `signoff` (the sign-off command installed on the build machine
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks' self-tests, the bench of 1.1 and of the grade, and the grade's flow through global placement with `signoff run --early` and the floorplan check on it |
-| `make` | Every result: synthesis to GDS of 1.0, the 1.1 ECO and the grade, the hand-off views of all three in `build/vbp/views/`, `build/vbp_eco1/views/` and `build/vbp_1000/views/` (`doc/integration.rst`), and the diffs of the 1.1 and grade abstracts against 1.0's |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks' self-tests, the bench of 1.1, of the grade and of 2.1, and the grade's flow through global placement with `signoff run --early` and the floorplan check on it |
+| `make` | Every result: synthesis to GDS of 1.0, the 1.1 ECO, the grade, the spare base and the 2.1 ECO, the hand-off views of all five in `build/vbp/views/`, `build/vbp_eco1/views/`, `build/vbp_1000/views/`, `build/vbp_1000_spare/views/` and `build/vbp_eco2/views/` (`doc/integration.rst`; those of 2.1 are the release's), and the diffs of their abstracts against 1.0's |
 | `make place` | Synthesis through detailed placement and the placed timing report, in `build/vbp/` |
-| `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/vbp.toml`, `signoff/vbp_eco1.toml` and `signoff/vbp_1000.toml`, each followed by the own checks on its database (`make checks`, `make checks-eco1`, `make grade-checks`) |
+| `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/vbp.toml`, `signoff/vbp_eco1.toml`, `signoff/vbp_1000.toml`, `signoff/vbp_1000_spare.toml` and `signoff/vbp_eco2.toml`, each followed by the own checks on its database (`make checks`, `make checks-eco1`, `make grade-checks`, `make spare-checks`, `make eco2-checks`) |
 | `make eco1` | The 1.1 ECO alone from the routed 1.0 database, into `build/vbp_eco1/` (`runs/12_eco_1_1.rst`) |
 | `make grade` | The 1.0 GHz grade alone, from synthesis to its views, in `build/vbp_1000/`; `make grade-STAGE` runs the grade to one stage, such as `grade-place` or `grade-global_route` |
 | `make grade-study`, `make grade-compare` | Setup paths by class at SS: the routed 1.1 database under the grade's constraints and its own, and the grade's database (`runs/14_grade_study.rst`) |
 | `make eco` | The ECO stage alone on the routed database (`runs/06_eco.rst`); `ECO_CLOCK_FIXES` names a Tcl file of clock edits |
-| `make bench`, `make bench-eco1`, `make bench-grade` | The bench alone under signoff, on the sources, on the patched copy, or on the grade's copy at 1.000 ns |
+| `make spare` | The spare base alone, from synthesis to its views, in `build/vbp_1000_spare/`; `make spare-STAGE` runs it to one stage; `make spare-abstract` diffs its LEF against 1.0's |
+| `make eco2` | The metal-only ECO of 2.1 on the routed spare base, into `build/vbp_eco2/`; `make eco2-views` writes its views and diffs its LEF against 1.0's (`runs/19_eco_2_1.rst`) |
+| `make spare-checks`, `make eco2-checks` | The own checks on the spare base and on the ECO, the ECO's self-test included |
+| `make spare-compare`, `make leakage`, `make port-table` | Setup paths by class on the spare base and the ECO, leakage split into macros, flavours and spares for 1.1 to 2.1 after their sign-off runs, and the model-against-flat table of the 2.1 views |
+| `make bench`, `make bench-eco1`, `make bench-grade`, `make bench-eco2` | The bench alone under signoff, on the sources, on the 1.1 copy, on the grade's copy at 1.000 ns, or on the 2.1 copy |
+| `make bench-eco2-on-2-0` | The bench of 2.1 on the RTL of 2.0, which must fail in run weak (`runs/17_weak_on_2_0.rst`) |
 
 `THREADS` (default 8) sets the thread count of every tool. Each stage reruns only when the content of its inputs changes.
 
@@ -150,12 +210,12 @@ The project needs `signoff` (the sign-off command installed on the build machine
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.0) |
-| `eco/` | Patches of release 1.1 to the RTL and the tests, which the grade takes too |
+| `eco/` | Patches of release 1.1 to the RTL and the tests, which the grade takes too, those of release 2.1, and the gate-level change of the 2.1 ECO |
 | `tb/` | Testbench and the macro's simulation model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | Model tests and generated vectors |
 | `doc/` | Plan, interface specification, design review |
-| `flow/` | Constraints by mode with the grade table, settings (`config.mk`, and `config_1000.mk` for the grade) and OpenROAD stages |
-| `scripts/` | Floorplan, pins and scan on OpenDB, and the project's own checks |
-| `signoff/` | Sign-off configurations of 1.0, 1.1 and the grade, their shared parts, the specification's limits of each grade and the open items |
+| `flow/` | Constraints by mode with the grade table, settings (`config.mk`, `config_1000.mk` for the grade and `config_spare.mk` for the spare base) and OpenROAD stages |
+| `scripts/` | Floorplan, pins, scan, spare cells and the metal-only ECO on OpenDB, and the project's own checks and reports |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, the grade, the spare base and 2.1, their shared parts, the specification's limits of each grade and the open items |
 | `runs/` | Run table and records |
