@@ -71,4 +71,4 @@ With all four patches, ``make bench-eco2`` passes 14 of 14 runs, and the model t
 - the weak test also applied while tage_valid is low: only ``notage`` (cycle 16) and ``weak`` (cycle 201) fail
 - both branches tested on branch 0's counter: all ten runs fail, ``weak`` first at cycle 326
 
-Not run: coverage and mutants under signoff on the 2.1 RTL. No run places a clear start in t+3 or t+4 of a block with a weak provider. A trace cannot time an AHB clear to the core cycle, and the window traffic trains its block on every retire, so the counter cannot be held at 3 or 4 across the clear (review E3 is still open).
+Coverage and mutants on the 2.1 RTL came later, in the sign-off run of the ECO (run eco2-2, ``runs/19_eco_2_1.rst``): 100% of lines and branches, 28 of 30 mutants and 20 of 20 control mutants caught, and the run passed on the ECO's netlist in gate-level simulation. No run places a clear start in t+3 or t+4 of a block with a weak provider. A trace cannot time an AHB clear to the core cycle, and the window traffic trains its block on every retire, so the counter cannot be held at 3 or 4 across the clear (review E3 is still open).

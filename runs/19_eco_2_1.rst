@@ -80,8 +80,8 @@ Cluster 06 had one OAI21, so branch 1's OAI21 and inverter came from cluster 11,
      -
      - setup +555.9 ps or more, from the counter and chooser flops
 
-``equiv`` proved all 2,169 registers' next states equal to the synthesis of the patched RTL, and ``rtl`` proved 10,009 of 10,011 compare points equal to the patched RTL. The next states of u_history.history[0] and [1] rest on 64 random runs of 20,000 cycles with no difference, so those two points are not a proof. The change broke no hold or slew, so no spare buffer or delay cell was added. The own checks (``make eco2-checks``) passed on the ECO's database: the four-state run on the patched RTL, the scan shift of the base's 12 chains, the clock report, the cell report (8 spares in use), the read-back and hand-off SDC checks with their self-tests, and the ECO self-test, in which the mapping refused a change whose taken pin is not on the net it names and the route refused a list without one of the changed nets.
+The bench of 2.1 passed on the patched RTL, and ``gatesim`` ran every bench run, ``weak`` included, on the resynthesized netlist and on the ECO's final netlist from four start states each, and all passed. ``equiv`` proved all 2,169 registers' next states equal to the synthesis of the patched RTL, and ``rtl`` proved 10,009 of 10,011 compare points equal to the patched RTL. The next states of u_history.history[0] and [1] rest on 64 random runs of 20,000 cycles with no difference, so those two points are not a proof. The change broke no hold or slew, so no spare buffer or delay cell was added. The own checks (``make eco2-checks``) passed on the ECO's database: the four-state run on the patched RTL, the scan shift of the base's 12 chains, the clock report, the cell report (8 spares in use), the read-back and hand-off SDC checks with their self-tests, and the ECO self-test, in which the mapping refused a change whose taken pin is not on the net it names and the route refused a list without one of the changed nets.
 
 The views (``make eco2-views``) were written and read back as 2.0's, and the LEF equals 1.0's. Under the model's constraints the worst hold at FF is 8.2 ps in func and shift, the spare base's repair margin (``doc/integration.rst``).
 
-Not run: DRC on more than the sign-off run's draw of 45 of the 225 windows. The eco_route script's own check_drc around every new net found no marker after the second round.
+DRC ran on 45 of the 225 windows in the sign-off run, and two more draws on the ECO's layout, ``signoff run signoff/vbp_eco2.toml --only drc --seed 1`` and ``--seed 2``, passed as well. Which windows each draw took, and so whether every new wire lay in one, was not determined. The eco_route script's own check_drc around every new net found no marker after the second round.

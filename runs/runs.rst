@@ -376,3 +376,13 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 2215
      - 19_eco_2_1
+   * - release-8eda800 (--release, five configurations)
+     - 5
+     - release sign-off of vbp, vbp_eco1, vbp_1000, vbp_1000_spare and vbp_eco2, SIGNOFF PASS
+     - +40.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 2215
+     - 20_release_2_1
