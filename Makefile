@@ -4,10 +4,11 @@ SIGNOFF_ECO1 := signoff run signoff/vbp_eco1.toml -j $(THREADS)
 SIGNOFF_GRADE := signoff run signoff/vbp_1000.toml -j $(THREADS)
 SIGNOFF_SPARE := signoff run signoff/vbp_1000_spare.toml -j $(THREADS)
 SIGNOFF_ECO2 := signoff run signoff/vbp_eco2.toml -j $(THREADS)
+SIGNOFF_COMPACT := signoff run signoff/vbp_compact.toml -j $(THREADS)
 
 .PHONY: all bench bench-eco1 bench-grade bench-eco2 model-test ci signoff
 
-all: views eco1-views grade grade-abstract spare spare-abstract eco2-views
+all: views eco1-views grade grade-abstract spare spare-abstract eco2-views compact
 
 include flow/flow.mk
 include flow/eco.mk
@@ -15,6 +16,8 @@ include flow/views.mk
 include flow/eco1.mk
 include flow/grade.mk
 include flow/eco2.mk
+include flow/weak_clear.mk
+include flow/compact.mk
 include flow/checks.mk
 
 # FUNCTION
@@ -43,15 +46,19 @@ ci: model-test
 	$(MAKE) bench-eco1
 	$(MAKE) bench-grade
 	$(MAKE) bench-eco2
+	$(MAKE) weak-clear-rtl
 	$(MAKE) grade-global_place
 	$(SIGNOFF_GRADE) --early $(GRADE_DIR)/3_1_global_place.odb --out build/signoff-grade-early
 	$(MAKE) grade-check-floorplan
+	$(MAKE) compact-detail_place
+	$(SIGNOFF_COMPACT) --early $(COMPACT_DIR)/3_1_global_place.odb --out build/signoff-compact-early
+	$(MAKE) compact-check-floorplan
 
 # REPORTS
 # Leakage at TT split into macros, standard cells by threshold voltage and spare cells, with the activity of
 # each configuration's sign-off run, so it follows that run. The port table compares the views' models of
 # 2.1 with flat timing of the same views.
-LEAKAGE_BUILDS = vbp_eco1 vbp_1000 vbp_1000_spare vbp_eco2
+LEAKAGE_BUILDS = vbp_eco1 vbp_1000 vbp_1000_spare vbp_eco2 vbp_compact
 
 .PHONY: leakage port-table
 leakage:
@@ -67,13 +74,15 @@ port-table: $(ECO2_DIR)/views.done
 	python3 scripts/port_slack_table.py $(ECO2_DIR) --rst
 
 # SIGN-OFF
-# Release 1.0, the 1.1 ECO, the 1.0 GHz grade, its spare base and the metal-only ECO of 2.1 are signed off
-# in turn. The own checks run even when the sign-off command fails, and any failure fails the target.
-signoff: views eco1-views grade grade-abstract spare spare-abstract eco2-views
+# Release 1.0, the 1.1 ECO, the 1.0 GHz grade, its spare base, the metal-only ECO of 2.1 and the compact
+# derivative of 3.0 are signed off in turn. The own checks run even when the sign-off command fails, and any
+# failure fails the target.
+signoff: views eco1-views grade grade-abstract spare spare-abstract eco2-views compact
 	@status=0; \
 	$(SIGNOFF) || status=1; $(MAKE) -k checks || status=1; \
 	$(SIGNOFF_ECO1) || status=1; $(MAKE) -k checks-eco1 || status=1; \
 	$(SIGNOFF_GRADE) || status=1; $(MAKE) -k grade-checks || status=1; \
 	$(SIGNOFF_SPARE) || status=1; $(MAKE) -k spare-checks || status=1; \
 	$(SIGNOFF_ECO2) || status=1; $(MAKE) -k eco2-checks || status=1; \
+	$(SIGNOFF_COMPACT) || status=1; $(MAKE) -k compact-checks || status=1; \
 	exit $$status

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, a second time later from the same two documents, and the floorplan that replaced the first outline was reviewed once more from the requirements and its section of the plan (R19 to R26). The functional change of release 1.1 was reviewed before its patch from the requirements, the change request and the affected sections of the plan and the interface (E1 to E9). H1 to H3 are faults of the 1.0 hand-off views, fixed in 1.1. Each finding below was shown with a failing case. The table keeps the case, its severity, what was changed (or why nothing was), and the test or run that covers it. Bench runs are the plusargs entries of ``tb/vbp_tb.sv``, and flow reports are in ``runs/``.
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, a second time later from the same two documents, and the floorplan that replaced the first outline was reviewed once more from the requirements and its section of the plan (R19 to R26). The functional change of release 1.1 was reviewed before its patch from the requirements, the change request and the affected sections of the plan and the interface (E1 to E9). H1 to H3 are faults of the 1.0 hand-off views, fixed in 1.1. D1 to D3 are faults found in the first plan of the compact derivative (release 3.0). Each finding below was shown with a failing case. The table keeps the case, its severity, what was changed (or why nothing was), and the test or run that covers it. Bench runs are the plusargs entries of ``tb/vbp_tb.sv``, and flow reports are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - "Provider (code 1 to N)" read as the checkpointed code differs from the table hit when a clear starts in t+3 or t+4: the block hits but is checkpointed with code 7.
      - medium
      - The provider is the table hit, as in 1.0. The interface states the case. The reviewer's second case, a fetch in a clear's last cycle reading a tag of 0, cannot occur, since tag 0 is never looked up.
-     - Interface text. No bench run places a clear start exactly in t+3; the rule is the 1.0 one and is unchanged by the patch.
+     - Interface text, and since 3.0 the directed run ``make weak-clear-rtl``, whose blocks with a clear start in t+3 and t+4 must keep their hits. A copy of the RTL that drops the hits there fails it.
    * - E4
      - "TAGE's direction" for a clear, the F+1 block and a branch without a provider read as tage_taken alone when tage_valid is low (11 against 00).
      - medium
@@ -231,7 +231,7 @@ The change of release 2.1 leaves a branch to TAGE while TAGE answers if its prov
      - "The provider's counter" has two readings when a clear starts in t+3 or t+4. The hit stands, but by t+4 the clear may have zeroed the entry, and 0 is not weak. In state S8 (branch 0 weak at counter 3, chooser counter 3, TAGE taken) the counter read with the hit gives TAGE's direction with override 0, and the cleared counter gives not taken with override 1.
      - medium
      - None in the design. The RTL tests the counter read with the hit in t+2, which is the same register that gives the VBP direction and the checkpointed counter, so the three never disagree. The interface should define the counter that way.
-     - Not covered. Bench run ``weak`` step 8 has weak probes during and after a clear (trace cycles 1848 to 1996), but no run places a clear start in t+3 or t+4 of a block with a weak provider, since a trace cannot time an AHB clear to the core cycle (as E3).
+     - The directed run ``make weak-clear-rtl`` (``tests/directed/vbp_weak_clear_tb.sv``) starts a clear in t+2, t+3, t+4 and t+5 of a block whose branch 0 is weak (counter 4, chooser counter 2) and whose branch 1 is strong, with tage_valid high and low, and passes on the 2.1 RTL. A copy of the RTL that tests the cleared counter fails it in the t+3 and t+4 cases (``runs/21_compact.rst``).
    * - W4
      - The training section calls f the prediction rule of 1.0, used unchanged by 1.1. In 2.1 a weak provider with a chooser counter of 2 or more is not followed while TAGE answers, yet its retire still moves the chooser counter and the useful bit on d against G, and allocates when d differs from the outcome although TAGE's direction was used.
      - low
@@ -316,9 +316,25 @@ The change of release 2.1 leaves a branch to TAGE while TAGE answers if its prov
      - A clear in state S8 with a block fetched in every cycle, so that one block has the clear start in t+4, one in t+3 and the rest in t+2 or earlier.
      - none
      - None needed. The blocks at C-4 and C-3 keep their hits and the 2.1 result (branch 0 to TAGE, branch 1 overridden) with code 7, later blocks get TAGE's direction, and nothing trains after the clear. See W3.
-     - Not covered. Bench run ``weak`` step 8 has weak probes during and after a clear (trace cycles 1848 to 1996), but no run places a clear start in t+3 or t+4 of a block with a weak provider, since a trace cannot time an AHB clear to the core cycle (as E3).
+     - The directed run ``make weak-clear-rtl`` places a clear start in t+3 and t+4 (and t+2 and t+5) of a block with a weak provider on branch 0 and a strong one on branch 1, and checks final_* and that nothing trains after the clear. It passes on the 2.1 RTL and, as ``make weak-clear-gates``, on the netlists of 2.1 and 3.0. Its clear start is measured through COUNT_TRAINED, since the interface gives no fixed latency from the CLEAR write to the clear's first cycle (``runs/21_compact.rst``).
    * - W21
      - A 2.1 bench that passes the 1.1 RTL tests nothing of the change.
      - none
      - None needed in the design. The run is to be seen failing on the 1.1 copy.
      - ``make bench-eco2-on-2-0``, the bench of 2.1 on the RTL of 2.0 (``runs/17_weak_on_2_0.rst``).
+   * - D1
+     - A box goal of 64% utilization within 1 point and a notch of 24 to 27% admits outlines over the box limit (64% with a 26% notch gives 17,800 um2 against 17,700), so the floorplan check could pass an outline that sign-off then fails.
+     - high
+     - The box is the target. ``scripts/floorplan.py`` takes the largest box under 18,000 um2 at the width of the macro columns and places the notch corner for a 25% share, and the utilization follows (62.6%). The floorplan check stops on the box and on a notch outside 24 to 27%, and holds the utilization within 1 point of the plan's 62.7%.
+     - ``make compact-check-floorplan`` (box 17,928 um2, notch 24.94%), and sign-off's goal on die_area_um2 (``runs/21_compact.rst``).
+   * - D2
+     - The macro arrangement of 2.1 loses the fetch pins' column in the smaller box: two stacked pairs per table are about 70 um tall, so the tables' keep-outs cover the north edge, and a 10 um column needs about 18,500 um2.
+     - high
+     - Every table stands in the south arm, with the checkpoint and chooser pairs in a column of their own, and the west arm holds logic only. The fetch pins have the whole north edge of the west arm (40 um), and the west pins its free edge above the tables. The arrangement is derived in ``plan.rst`` (Compact outline).
+     - Floorplan and pin placement of ``vbp_compact``: all 64 fetch pins on the north edge, the floorplan check's pin sides (``runs/21_compact.rst``).
+   * - D3
+     - At about 64% the rows shrink from about 6,300 to 3,700 um2, so the cells of the spare base fill 60% of them and the rows outside the channels near 85%, against a placement density of 0.62.
+     - high
+     - The rows are derived per region with the channels apart (``plan.rst``, Compact outline). The arrangement keeps 3,800 um2 of rows, 1,820 of them in the channels, and the floorplan check reports the density of each region against the plan's 80%.
+     - Global placement and global route of ``vbp_compact`` (no overflow) and the floorplan check's density per region (``runs/21_compact.rst``).
+

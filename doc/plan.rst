@@ -373,6 +373,137 @@ A change to the spare base is written as a short gate-level netlist in ``eco/`` 
 
 Every changed net is routed again whole, so a tapped net that is wired above M4 in the base would change those layers too. The mapping script lists such nets, and such a change should tap a local copy of the signal instead. Hold or slew that a change breaks is fixed by adding spare buffers or HB1xp67 delay cells to the change's netlist.
 
+Compact outline (release 3.0)
+-----------------------------
+
+Release 3.0 (``vbp_compact``) is the logic of 2.1 in a smaller L, for a core that has one block per core and 64 per die. The box must be at most 18,000 um\ :sup:`2` (the specification's goal), the notch must keep about a quarter of it (24 to 27%), and the edges, pin order, clocks, budgets and memories are those of 2.1. ``make compact`` builds it into ``build/vbp_compact`` from the 2.1 sources (``build/vbp_eco2/src``) with the settings of the grade and the spare base and, on top, ``flow/config_compact.mk``.
+
+What 2.1 uses
+~~~~~~~~~~~~~
+
+``make region-study`` (``scripts/region_study.py``) measures the routed spare base of 2.1. Each row piece is given to a channel, the fetch column or the corner square, each cell to the unit whose registers its output cone reaches, and routing demand is taken from the global-route guides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region of 2.1
+     - Rows
+     - Cells placed
+     - Density
+     - Routing at global route (router's usage, worst layer)
+   * - Ten table channels
+     - 1,521 um\ :sup:`2`
+     - 525.5 um\ :sup:`2`
+     - 35%, lower pairs 37 to 50%, upper pairs of tables 1 and 2 under 11%
+     - M3 up to 89%, M5 up to 87% in the lower channels of tables 1 and 2
+   * - Chooser channel
+     - 155 um\ :sup:`2`
+     - 61.0 um\ :sup:`2`
+     - 39%
+     - M3 70%
+   * - Fetch column beside tables 1 and 2
+     - 1,078 um\ :sup:`2`
+     - 71.9 um\ :sup:`2`
+     - 7%
+     - M2 43%
+   * - Corner square
+     - 3,213 um\ :sup:`2`
+     - 1,540.1 um\ :sup:`2`
+     - 48%
+     - M2 71%
+   * - Strip under the notch edge, other west-arm rows
+     - 147 um\ :sup:`2`
+     - 16.2 um\ :sup:`2`
+     - 11%
+     - under 61%
+   * - Whole L
+     - 6,115 um\ :sup:`2`
+     - 2,214.8 um\ :sup:`2`
+     - 36%
+     - no overflow
+
+The corner square holds every unit but the tables' own logic: the history with the value capture (306 um\ :sup:`2`), the crossings (262), the checkpoint logic (218), training (170), the AHB-Lite slave (103), the counters (87), the index hashes of the five tables (87), and 248 um\ :sup:`2` of repair, hold, clock and port buffers. Each table keeps 60 to 90 um\ :sup:`2` in its channels. The fetch column is nearly empty, and the upper channels of tables 1 and 2 are below 11%.
+
+The pipeline steps, measured along the axes between register and macro pin centres, are longest from the fetch capture to table 5's read address (202 um), from the history register to table 1's read address (156 um), from a read data pin to its hit registers (90 um), from the hit registers to the select (97 um) and from the training unit's update registers to table 5's write data and mask (139 um). The two classes with the least slack in 2.1 are the value feed into the clock gates of the history's operand registers (+38.7 ps) and the history through the hashes to the macro address (+62.2 ps).
+
+Arrangement
+~~~~~~~~~~~
+
+The 24 macros with their halos take about 8,900 um\ :sup:`2` and the core margin 540, so an L of about 13,000 to 13,500 um\ :sup:`2` leaves 3,500 to 4,000 um\ :sup:`2` of rows, against 6,115 in 2.1. The arrangement of 2.1 does not fit (review D2): two tables stacked in each arm make the box 146.34 um tall, which caps it at 123 um wide, and a west arm two tables wide with any fetch column then leaves the south arm too narrow for three tables. We looked at three arrangements.
+
+- Four macro rows, as 2.1, with every free area narrowed: the west arm holds tables 1 and 2, the corner square the chooser, the checkpoint pair and two more tables. Box and notch close only at 18,000 um\ :sup:`2` with no region left for the logic of the corner square, and the west edge, covered by tables, has no room for its 154 pins.
+- Three macro rows, tables in the south arm and the chooser and checkpoint pairs in the west arm above them. The notch then needs the west arm under 36% of the width, which the two pairs fill, so the west pins and the fetch pins would have to share a strip at the north edge.
+- Two macro rows: every table stands in the south arm and the west arm holds logic only. This is the arrangement of 3.0.
+
+The south arm holds six macro columns, each a table of two stacked bank pairs or, in the second column, the checkpoint pair under the chooser pair. Table 1 stands at the west edge, then the checkpoint and chooser column under the notch corner, then tables 2 to 5, longer histories further east. Channels and halos are those of 2.1 (6.48 um channels with 4.32 um of rows, 1.08 um halos, 2.16 um between columns). Under the tables runs a value strip of 2.16 um of rows, so the value and flush pins spread over the whole south edge, and above them the 2.16 um strip for the ``final_`` pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - W
+     - the core margin and a halo, six columns of 23.20 um with 2.16 um between them, a halo, the 2.16 um scan strip and the core margin, on the 0.54 um grid
+     - 156.60 um
+   * - H\ :sub:`y`
+     - the core margin, the value strip and a halo to the first macro grid point (4.32 um), two stacked pairs of 68.16 um, a halo and the ``final_`` strip
+     - 76.14 um
+   * - H
+     - the largest height on the grid that keeps W x H under 18,000 um\ :sup:`2`
+     - 114.48 um
+   * - W\ :sub:`x`
+     - the notch corner that gives the notch 25% of the box, rounded up to the grid
+     - 39.96 um
+   * - Box and notch
+     -
+     - 17,928 um\ :sup:`2` (16.9% less than 2.1), notch 24.94%
+   * - L and utilization
+     - 1,686.4 um\ :sup:`2` of synthesized cells and 6,741.5 um\ :sup:`2` of macros
+     - 13,455.6 um\ :sup:`2`, 62.63%
+
+The box is the target and the utilization follows from it (review D1). ``flow/config_compact.mk`` states the plan's utilization as 62.7%, and the floorplan check stops on a box over 18,000 um\ :sup:`2`, on a notch outside 24 to 27% and on a utilization more than 1 point from the plan.
+
+Regions and rows
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows
+     - Logic planned there
+   * - West arm, 39.96 x 38.34 um above the tables
+     - 1,452 um\ :sup:`2`
+     - the history register and restore, the hashes, the select with the final registers at the notch corner, the checkpoint logic, training, the counters, the AHB-Lite slave and the crossings, and the fetch, retire, AHB-Lite and clock pins
+   * - Twelve channels
+     - 1,820 um\ :sup:`2`
+     - each table's bank select, tag compare, hit registers and write expansion, the chooser's counter select, and the checkpoint copies' read registers
+   * - Value strip under the tables
+     - 334 um\ :sup:`2`
+     - value capture and its clock gates beside the 461 value and flush pins
+   * - Strip under the notch's horizontal edge
+     - 213 um\ :sup:`2`
+     - final_* port buffers, and spill from the channels
+   * - Whole L
+     - 3,818 um\ :sup:`2`
+     - 2,215 um\ :sup:`2` of the spare base's placed cells would fill 58%
+
+The fetch column and the corner square of 2.1 are gone: the fetch pins take the north edge of the west arm, which is all logic, and the corner square's logic moves into the west arm, whose rows are 45% of the corner square's for 65% of its cells. The upper channels, nearly empty in 2.1, take the spill of their lower pairs, and the value strip replaces 2.1's 10.8 um strip of rows beside the flush copy. Global placement keeps the density of 0.62 and the padding of one site a side of 2.1: at global placement the design has about 1,750 um\ :sup:`2` of cells, 2,130 with padding, which is 56% of the rows, so the placer can pack the west arm to 62% and still leave the rest to the channels. The floorplan check reports the density of each region on the newest placed database and stops above 80% (review D3).
+
+Paths, clock tree and supply
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest steps move: the fetch capture and the hashes sit in the west arm, so the hash reaches table 5's banks across the row of columns (about 150 um), and the hits come back to the select at the notch corner over a similar distance. The value fold spans the whole south edge before its six bits reach the history register in the west arm.
+
+The clk_core sinks split into six regions: the west arm, the value strip and three pairs of macro columns (``CLOCK_VALUE_TOP`` and ``CLOCK_COLUMN_SPLITS``), each with a tap at the centre of its flops and macro clock gates, and the root between them as in 2.1. The clock ports keep the top of the west pins, as in 1.0, so the trunk from the port to the root is about 114 um. Register clock gates whose flops lag the mean arrival by more than 10 ps move to their region's tap, and delay buffers then bring their flops back to just ahead of the mean. The value strip's operand registers then lead the mean by about 20 ps, which helps both their zero-delay inputs at hold and the fold into the history at setup.
+
+The core grid is that of 2.1 (M5 to M7 straps, M8 and M9 at a 21.6 um mesh pitch) drawn over the new outline, and the macros are 2.16 um closer together in a single row.
+
+Spare cells follow the plan of the spare base with a 6 x 4 grid over the core box. Points in the notch within half a pitch of its edges move out, and those deeper in are dropped, which leaves 20 clusters of 18 cells.
+
+Synthesis keeps the per-module mapping of the spare base, at a cost of 1,829 cells and 192 um\ :sup:`2` in the base (``runs/18_spare_base.rst``). Keeping hierarchy only where an equivalence needs it would first need a list of the modules that a later change may touch, and the history's value fold, which broke the proof of 2.1's first ECO attempt, sits in ``vbp_history`` with the capture registers, so most of that cost would stay.
+
 RTL freeze
 ----------
 

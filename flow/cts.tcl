@@ -79,9 +79,28 @@ proc estimate_clock_tree {} {
   estimate_parasitics -placement
 }
 
+# The compact outline has every table in the south arm, which splits into the value strip under the tables
+# and groups of macro columns at the given x.
+set value_top [expr {[info exists ::env(CLOCK_VALUE_TOP)] ? $::env(CLOCK_VALUE_TOP) : ""}]
+set column_splits [expr {[info exists ::env(CLOCK_COLUMN_SPLITS)] ? $::env(CLOCK_COLUMN_SPLITS) : ""}]
+
 proc region {inst} {
-  global corner_x corner_y
+  global corner_x corner_y value_top column_splits
   lassign [centre $inst] x y
+  if {$value_top ne ""} {
+    if {$y > $corner_y} {
+      return west
+    } elseif {$y < $value_top} {
+      return value
+    }
+    set index 0
+    foreach split $column_splits {
+      if {$x >= $split} {
+        incr index
+      }
+    }
+    return columns$index
+  }
   if {$y > $corner_y} {
     return west
   } elseif {$x > $corner_x} {
@@ -90,7 +109,14 @@ proc region {inst} {
   return corner
 }
 
-set regions {west south corner}
+if {$value_top ne ""} {
+  set regions {west value}
+  for {set index 0} {$index <= [llength $column_splits]} {incr index} {
+    lappend regions columns$index
+  }
+} else {
+  set regions {west south corner}
+}
 set region_sinks {}
 set region_points {}
 foreach iterm [$clock_net getITerms] {
@@ -454,6 +480,20 @@ foreach gate $register_gates {
   set flops [sinks [[$gate findITerm GCLK] getNet]]
   set clock_pin [$gate findITerm CLK]
   set inserted 0
+
+  # A gate whose flops lag the mean by more than the limit moves to its region's tap net, and the delay
+  # buffers below then bring its flops back to just ahead of the mean.
+  if {[info exists ::env(GATE_LAG_LIMIT_PS)] && $::env(GATE_LAG_LIMIT_PS) ne ""} {
+    set lead [expr {[mean_clock_arrival clk_core] - [tcl::mathop::+ {*}[lmap pin $flops {arrival $pin}]] / [llength $flops]}]
+    if {$lead < -$::env(GATE_LAG_LIMIT_PS)} {
+      set tap_net [[[dict get $tap_buffers [region $gate]] findITerm Y] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $tap_net
+      estimate_clock_tree
+      puts [format "CTS register gate %s: flops lag the mean by %.1f ps, gate moved to the %s tap" [$gate getName] \
+        [expr {-$lead}] [region $gate]]
+    }
+  }
   while {$inserted < 4} {
     set lead [expr {[mean_clock_arrival clk_core] - [tcl::mathop::+ {*}[lmap pin $flops {arrival $pin}]] / [llength $flops]}]
     if {$lead < $::env(GATE_LEAD_LIMIT_PS)} break

@@ -7,14 +7,25 @@ unset_dont_use $::env(HOLD_CELLS)
 
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the mean arrival at the registers, so the SDC is read once the tree is built.
+# With LATE_CONSTRAINTS it is read after the parasitics, so that the budgets take the register nearest the
+# mean arrival with its wires, as the views do.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+set late_constraints [expr {[info exists ::env(LATE_CONSTRAINTS)] && $::env(LATE_CONSTRAINTS) eq "1"}]
+if {!$late_constraints} {
+  read_sdc $::env(FUNC_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-source flow/timing_check.tcl
+if {!$late_constraints} {
+  source flow/timing_check.tcl
+}
 estimate_parasitics -placement
+if {$late_constraints} {
+  read_sdc $::env(FUNC_SDC)
+  source flow/timing_check.tcl
+}
 
 # TEST CONTROLS
 # Shift paths need hold repair too, so the scan enable and test mode are freed here.

@@ -3,9 +3,14 @@ read_db $::env(BUILD_DIR)/4_2_cts_repair.odb
 set_dont_use $::env(DONT_USE)
 unset_dont_use $::env(HOLD_CELLS)
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+set late_constraints [expr {[info exists ::env(LATE_CONSTRAINTS)] && $::env(LATE_CONSTRAINTS) eq "1"}]
+if {!$late_constraints} {
+  read_sdc $::env(FUNC_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-source flow/timing_check.tcl
+if {!$late_constraints} {
+  source flow/timing_check.tcl
+}
 
 # LAYERS
 # Signals stay on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the supply alone.
@@ -19,6 +24,10 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 pin_access
 global_route -congestion_report_file $::env(BUILD_DIR)/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+if {$late_constraints} {
+  read_sdc $::env(FUNC_SDC)
+  source flow/timing_check.tcl
+}
 
 # REPAIR ON ROUTED PARASITICS
 # Shift paths get hold repair as well, with the test controls freed as before the route.

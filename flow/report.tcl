@@ -5,7 +5,10 @@ foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIB)] {
 }
 read_db $::env(BUILD_DIR)/$::env(REPORT_DATABASE)
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+set late_constraints [expr {[info exists ::env(LATE_CONSTRAINTS)] && $::env(LATE_CONSTRAINTS) eq "1"}]
+if {!$late_constraints} {
+  read_sdc $::env(FUNC_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
@@ -20,6 +23,9 @@ switch $::env(REPORT_PARASITICS) {
   extracted {
     read_spef $::env(BUILD_DIR)/views/$::env(TOP)_$corner.spef
   }
+}
+if {$late_constraints} {
+  read_sdc $::env(FUNC_SDC)
 }
 
 # TIMING

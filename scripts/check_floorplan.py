@@ -128,6 +128,15 @@ print(f"box: {box_area:.0f} um2, at most {box_limit:.0f} um2")
 if box_area > box_limit:
     open_item("vbp:goals:die_area_um2", f"the box of {box_area:.0f} um2 exceeds {box_limit:.0f} um2")
 
+# NOTCH SHARE
+# Where the settings bound it, the notch must take its share of the box.
+if settings.get("NOTCH_SHARE_BOUNDS"):
+    low, high = (float(word) for word in settings["NOTCH_SHARE_BOUNDS"].split())
+    share = 100 * (1 - outline_area / box_area)
+    print(f"notch: {share:.2f}% of the box, bounds {low:.0f} to {high:.0f}%")
+    if not low <= share <= high:
+        miss(f"the notch takes {share:.2f}% of the box, outside {low:.0f} to {high:.0f}%")
+
 # PLACED DESIGN
 tech, design, block = load("3_1_global_place.odb")
 dbu = block.getDbUnitsPerMicron()
@@ -395,6 +404,63 @@ if settings.get("SPARE_CLUSTER"):
             miss(f"spare cells are {share:.2f}% of standard cells")
         if farthest > spare_distance_limit:
             miss(f"a register lies {farthest:.1f} um from the nearest spare cluster")
+
+
+# REGION DENSITY
+# In the compact outline every table stands in the south arm, so the rows fall into the west arm, the
+# channels of the bank pairs, the value strip under the tables and the strip under the notch's horizontal
+# edge. Each region's placed standard cells must stay within the plan's density.
+if settings.get("FLOORPLAN_STYLE") == "row":
+    density_limit = float(settings.get("REGION_DENSITY_MAX", "0"))
+    if not density_limit:
+        stop("the compact outline needs REGION_DENSITY_MAX")
+    import json
+    with open(f"{build}/floorplan.json") as file:
+        plan = json.load(file)
+    stages = sorted(name for name in os.listdir(build) if re.fullmatch(r"[3-6]_\w+\.odb", name)
+                    and "unstitched" not in name)
+    if not stages:
+        stop(f"no placed database in {build}")
+    tech, design, block = load(stages[-1])
+    dbu = block.getDbUnitsPerMicron()
+    macro_boxes = [box_of(inst) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    arm_low = plan["west_range"][0]
+    tables_low = min(box[1] for box in macro_boxes) - halo
+    tables_east = max(box[2] for box in macro_boxes) + halo
+
+    def region_of(x, y):
+        if y >= arm_low - 1e-3:
+            return "west arm" if x < plan["corner_x"] else "notch strip"
+        if y <= tables_low + 1e-3:
+            return "value strip"
+        if x >= tables_east - 1e-3:
+            return "scan strip"
+        return "channels"
+
+    row_area = {}
+    for row in block.getRows():
+        box = row.getBBox()
+        name = region_of((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+        row_area[name] = row_area.get(name, 0.0) + box.dx() * box.dy() / dbu**2
+    cell_area = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() != "CORE" or re.match(r"(TAPCELL|FILLER|DECAP)", master.getName()):
+            continue
+        box = inst.getBBox()
+        name = region_of((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+        cell_area[name] = cell_area.get(name, 0.0) + master.getArea() / dbu**2
+    for name in sorted(row_area):
+        density = cell_area.get(name, 0.0) / row_area[name]
+        print(f"region density: {name}, {cell_area.get(name, 0.0):.1f} um2 of cells in {row_area[name]:.1f} um2 "
+              f"of rows, {100 * density:.1f}% in {stages[-1]} (limit {100 * density_limit:.0f}%)")
+        if density > density_limit:
+            miss(f"the {name} is {100 * density:.1f}% full, over {100 * density_limit:.0f}%")
+    for name in ("west arm", "channels", "value strip", "notch strip"):
+        if name not in row_area:
+            miss(f"the compact outline has no rows in its {name}")
+    for name in sorted(set(cell_area) - set(row_area)):
+        miss(f"{cell_area[name]:.1f} um2 of cells lie in the {name}, which has no rows")
 
 if misses:
     print(f"CHECK_FLOORPLAN FAIL: {len(misses)} misses")

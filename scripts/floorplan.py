@@ -110,23 +110,34 @@ value_strip = float(setting("VALUE_STRIP"))
 column_min = float(setting("COLUMN_MIN"))
 
 # OUTLINE
-# The south arm's height and width and the west arm's height follow from the tables they hold. The west
-# arm's width W_x is then the one that puts the L at the target utilization.
-south_lower = up(core_space + halo, y_grid)
+# In the compact style every table stands in the south arm, so the west arm holds logic only. The box is
+# the largest under its limit at the width of the tables, and the notch corner gives the notch its share.
+style = setting("FLOORPLAN_STYLE", "")
+south_lower = up(core_space + value_strip + halo, y_grid) if style == "row" else up(core_space + halo, y_grid)
 corner_y = up(south_lower + table_height + halo + final_strip, grid)
-west_lower = up(corner_y + halo, y_grid)
-height = up(west_lower + table_height + halo + core_space, grid)
-south_arm = halo + 3 * pair_width + 2 * gap + halo + scan_strip + core_space
-if fixed_corner_x:
-    corner_x = float(fixed_corner_x)
+if style == "row":
+    columns = table_count + 1
+    width = up(core_space + halo + columns * pair_width + (columns - 1) * gap + halo + scan_strip + core_space, grid)
+    height = down(float(setting("BOX_AREA_MAX")) / width, grid)
+    notch_share = float(setting("NOTCH_SHARE")) / 100
+    corner_x = up(width - notch_share * width * height / (height - corner_y), grid)
+    west_tables = core_space
 else:
-    target_area = (cell_area + macro_area) / utilization
-    corner_x = snap((target_area - south_arm * corner_y) / height, grid)
-width = up(corner_x + south_arm, grid)
-west_tables = core_space + halo + 2 * pair_width + gap + halo
-if corner_x - west_tables < column_min - 1e-6:
-    fail(f"the west arm is {corner_x:.2f} um wide, which leaves a column of {corner_x - west_tables:.2f} um "
-         f"beside tables 1 and 2 against {column_min:.2f} um")
+    # The south arm's height and width and the west arm's height follow from the tables they hold. The west
+    # arm's width W_x is then the one that puts the L at the target utilization.
+    west_lower = up(corner_y + halo, y_grid)
+    height = up(west_lower + table_height + halo + core_space, grid)
+    south_arm = halo + 3 * pair_width + 2 * gap + halo + scan_strip + core_space
+    if fixed_corner_x:
+        corner_x = float(fixed_corner_x)
+    else:
+        target_area = (cell_area + macro_area) / utilization
+        corner_x = snap((target_area - south_arm * corner_y) / height, grid)
+    width = up(corner_x + south_arm, grid)
+    west_tables = core_space + halo + 2 * pair_width + gap + halo
+    if corner_x - west_tables < column_min - 1e-6:
+        fail(f"the west arm is {corner_x:.2f} um wide, which leaves a column of {corner_x - west_tables:.2f} um "
+             f"beside tables 1 and 2 against {column_min:.2f} um")
 die = [(0, 0), (width, 0), (width, corner_y), (corner_x, corner_y), (corner_x, height), (0, height)]
 core = [(core_space, core_space), (width - core_space, core_space), (width - core_space, corner_y - core_space),
         (corner_x - core_space, corner_y - core_space), (corner_x - core_space, height - core_space),
@@ -175,30 +186,45 @@ def place_table(banks, left, lower):
     place_pair(banks[1], banks[3], left, up(lower + macro_height, y_grid))
 
 
-# WEST ARM
-# Tables 1 and 2 stand against the west and north edges. The column between table 2 and the notch's
-# vertical edge carries the fetch pins and registers, the hash and, at its foot, the select logic.
-left = up(core_space + halo, site_width)
-place_table(tables[0], left, west_lower)
-place_table(tables[1], up(left + pair_width + gap, site_width), west_lower)
+if style == "row":
+    # ROW OF COLUMNS
+    # Table 1 stands at the west edge, and the column east of it holds the checkpoint copies with the chooser
+    # pair above them, under the notch corner. Tables 2 onwards follow east, longer histories further out.
+    order = [tables[0], None] + [tables[number] for number in range(1, table_count)]
+    left = up(core_space + halo, site_width)
+    upper = up(south_lower + macro_height, y_grid)
+    for banks in order:
+        if banks is None:
+            place_pair(checkpoint["flush"], checkpoint["retire"], left, south_lower)
+            place_pair(chooser[0], chooser[1], left, upper)
+        else:
+            place_table(banks, left, south_lower)
+        left = up(left + pair_width + gap, site_width)
+else:
+    # WEST ARM
+    # Tables 1 and 2 stand against the west and north edges. The column between table 2 and the notch's
+    # vertical edge carries the fetch pins and registers, the hash and, at its foot, the select logic.
+    left = up(core_space + halo, site_width)
+    place_table(tables[0], left, west_lower)
+    place_table(tables[1], up(left + pair_width + gap, site_width), west_lower)
 
-# SOUTH ARM
-# Tables stand on the south edge from the notch corner outwards, longer histories further east.
-left = up(corner_x + halo, site_width)
-for number in range(2, table_count):
-    place_table(tables[number], left, south_lower)
-    left = up(left + pair_width + gap, site_width)
+    # SOUTH ARM
+    # Tables stand on the south edge from the notch corner outwards, longer histories further east.
+    left = up(corner_x + halo, site_width)
+    for number in range(2, table_count):
+        place_table(tables[number], left, south_lower)
+        left = up(left + pair_width + gap, site_width)
 
-# CORNER SQUARE
-# The chooser pair stands against the notch corner. The retire copy stands at the west edge under table 1
-# with its pins facing the training logic, and the flush copy above the value strip with its pins facing
-# west, toward the history register.
-top_lower = down(corner_y - halo - macro_height, y_grid)
-place_pair(chooser[0], chooser[1], down(corner_x - halo - pair_width, site_width), top_lower)
-place(checkpoint["retire"], up(core_space + halo, site_width), top_lower, "MY")
-flush_lower = up(core_space + value_strip, y_grid)
-flush_left = down((corner_x - macro_width) / 2, site_width)
-place(checkpoint["flush"], flush_left, flush_lower, "R0")
+    # CORNER SQUARE
+    # The chooser pair stands against the notch corner. The retire copy stands at the west edge under table 1
+    # with its pins facing the training logic, and the flush copy above the value strip with its pins facing
+    # west, toward the history register.
+    top_lower = down(corner_y - halo - macro_height, y_grid)
+    place_pair(chooser[0], chooser[1], down(corner_x - halo - pair_width, site_width), top_lower)
+    place(checkpoint["retire"], up(core_space + halo, site_width), top_lower, "MY")
+    flush_lower = up(core_space + value_strip, y_grid)
+    flush_left = down((corner_x - macro_width) / 2, site_width)
+    place(checkpoint["flush"], flush_left, flush_lower, "R0")
 
 # LEGALITY
 boxes = []
@@ -226,6 +252,8 @@ summary = {
     "cell_area": cell_area, "macro_area": macro_area, "outline_area": outline_area, "tables": table_count,
     "channel": channel, "halo": halo, "utilization": achieved, "box_area": box_area, "column_left": west_tables,
 }
+if style == "row":
+    summary.update(style=style, west_range=[south_lower + table_height + halo, height], south_range=[0.0, width])
 with open(f"{build}/floorplan.json", "w") as file:
     json.dump(summary, file, indent=1)
 print(f"FLOORPLAN {len(placements)} macros placed, {table_count} tables, channel {channel:.2f} um")

@@ -34,14 +34,18 @@ def fail(message):
 # EDGES
 # Each edge runs from start to end along one axis at a fixed coordinate; a pin sits on its layer's tracks.
 # West pins stay on the corner square, where the retire and AHB-Lite logic sit, and fetch pins on the west
-# arm's column beside tables 1 and 2, where the fetch registers and the hash sit.
+# arm's column beside tables 1 and 2, where the fetch registers and the hash sit. The compact outline gives
+# its own west and south ranges: the west pins keep to the west arm above the tables, and the value pins
+# spread along the value strip under them.
 edges = {
-    "west": {"axis": "y", "at": 0.0, "range": (0.0, corner_y), "layer": horizontal_layer},
+    "west": {"axis": "y", "at": 0.0, "range": tuple(outline.get("west_range", (0.0, corner_y))),
+             "layer": horizontal_layer},
     "north": {"axis": "x", "at": height, "range": (outline["column_left"], corner_x), "layer": vertical_layer},
     "notch_vertical": {"axis": "y", "at": corner_x, "range": (corner_y, height), "layer": horizontal_layer},
     "notch_horizontal": {"axis": "x", "at": corner_y, "range": (corner_x, width), "layer": vertical_layer},
     "east": {"axis": "y", "at": width, "range": (0.0, corner_y), "layer": horizontal_layer},
-    "south": {"axis": "x", "at": 0.0, "range": (0.0, corner_x), "layer": vertical_layer},
+    "south": {"axis": "x", "at": 0.0, "range": tuple(outline.get("south_range", (0.0, corner_x))),
+              "layer": vertical_layer},
 }
 
 # INTERFACES

@@ -1,0 +1,28 @@
+# FLOORPLAN
+# Release 3.0 stands every table in the south arm and keeps the west arm for logic. The box is the largest
+# under the specification's 18,000 um2 at the width of the six macro columns, the notch corner gives the
+# notch a quarter of it, and the utilization of the L follows. The derivation is in doc/plan.rst.
+export FLOORPLAN_STYLE = row
+export BOX_AREA_MAX = 18000
+export NOTCH_SHARE = 25
+export NOTCH_SHARE_BOUNDS = 24 27
+export NOTCH_CORNER_X =
+export UTILIZATION = 0.627
+export VALUE_STRIP = 2.16
+
+# SPARE CELLS
+export SPARE_GRID = 6 4
+export REGION_DENSITY_MAX = 0.80
+
+# CLOCK TREE
+# The south arm's sinks split into the value strip and three pairs of macro columns, each with a tap of its
+# own. A register clock gate whose flops lag the mean moves up to its region's tap.
+export CLOCK_VALUE_TOP = 3.24
+export CLOCK_COLUMN_SPLITS = 51.84 102.6
+export GATE_LAG_LIMIT_PS = 10
+
+# TIMING REPAIR
+# Repair and reports read the constraints once the parasitics are in, so that the port budgets take the
+# register nearest the mean arrival with its wires. Read before them, the budgets took a register of the
+# value strip that the wires then made 45 ps late, and hold repair put 160 ps on the value valids.
+export LATE_CONSTRAINTS = 1
