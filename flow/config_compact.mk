@@ -4,20 +4,21 @@
 # notch a quarter of it, and the utilization of the L follows. The derivation is in doc/plan.rst.
 export FLOORPLAN_STYLE = row
 export BOX_AREA_MAX = 18000
-export NOTCH_SHARE = 25
+export NOTCH_SHARE = 24.5
 export NOTCH_SHARE_BOUNDS = 24 27
 export NOTCH_CORNER_X =
-export UTILIZATION = 0.627
-export VALUE_STRIP = 2.16
+export UTILIZATION = 0.622
+export VALUE_STRIP = 4.32
 
 # SPARE CELLS
 export SPARE_GRID = 6 4
 export REGION_DENSITY_MAX = 0.80
 
 # CLOCK TREE
-# The south arm's sinks split into the value strip and three pairs of macro columns, each with a tap of its
-# own. A register clock gate whose flops lag the mean moves up to its region's tap.
-export CLOCK_VALUE_TOP = 3.24
+# The south arm's sinks split into three pairs of macro columns, each with a tap of its own, and the value
+# strip goes with the columns above it. A register clock gate whose flops lag the mean moves up to its
+# region's tap.
+export CLOCK_VALUE_TOP =
 export CLOCK_COLUMN_SPLITS = 51.84 102.6
 export GATE_LAG_LIMIT_PS = 10
 
@@ -26,3 +27,9 @@ export GATE_LAG_LIMIT_PS = 10
 # register nearest the mean arrival with its wires. Read before them, the budgets took a register of the
 # value strip that the wires then made 45 ps late, and hold repair put 160 ps on the value valids.
 export LATE_CONSTRAINTS = 1
+# Clock wires are estimated with M5's own capacitance, which the routed trunks and trees of this outline
+# follow (the estimate of 2.1 read 40 ps early here at global route). Regions are balanced within 13 ps,
+# more than half a delay buffer, so that a buffer added to one region cannot make it the latest by more
+# than the tolerance and start the others climbing after it.
+export CLOCK_WIRE_CAP = 0.1716
+export CLOCK_BALANCE_PS = 13

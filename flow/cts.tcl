@@ -79,18 +79,18 @@ proc estimate_clock_tree {} {
   estimate_parasitics -placement
 }
 
-# The compact outline has every table in the south arm, which splits into the value strip under the tables
-# and groups of macro columns at the given x.
+# The compact outline has every table in the south arm, which splits into groups of macro columns at the
+# given x, and where CLOCK_VALUE_TOP is set, the value strip under the tables.
 set value_top [expr {[info exists ::env(CLOCK_VALUE_TOP)] ? $::env(CLOCK_VALUE_TOP) : ""}]
 set column_splits [expr {[info exists ::env(CLOCK_COLUMN_SPLITS)] ? $::env(CLOCK_COLUMN_SPLITS) : ""}]
 
 proc region {inst} {
   global corner_x corner_y value_top column_splits
   lassign [centre $inst] x y
-  if {$value_top ne ""} {
+  if {$column_splits ne ""} {
     if {$y > $corner_y} {
       return west
-    } elseif {$y < $value_top} {
+    } elseif {$value_top ne "" && $y < $value_top} {
       return value
     }
     set index 0
@@ -109,8 +109,8 @@ proc region {inst} {
   return corner
 }
 
-if {$value_top ne ""} {
-  set regions {west value}
+if {$column_splits ne ""} {
+  set regions [expr {$value_top ne "" ? {west value} : {west}}]
   for {set index 0} {$index <= [llength $column_splits]} {incr index} {
     lappend regions columns$index
   }
