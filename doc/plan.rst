@@ -435,7 +435,7 @@ The 24 macros with their halos take about 8,900 um\ :sup:`2` and the core margin
 - Three macro rows, tables in the south arm and the chooser and checkpoint pairs in the west arm above them. The notch then needs the west arm under 36% of the width, which the two pairs fill, so the west pins and the fetch pins would have to share a strip at the north edge.
 - Two macro rows: every table stands in the south arm and the west arm holds logic only. This is the arrangement of 3.0.
 
-The south arm holds six macro columns, each a table of two stacked bank pairs or, in the second column, the checkpoint pair under the chooser pair. Table 1 stands at the west edge, then the checkpoint and chooser column under the notch corner, then tables 2 to 5, longer histories further east. Channels and halos are those of 2.1 (6.48 um channels with 4.32 um of rows, 1.08 um halos, 2.16 um between columns). Under the tables runs a value strip of 2.16 um of rows, so the value and flush pins spread over the whole south edge, and above them the 2.16 um strip for the ``final_`` pins.
+The south arm holds six macro columns, each a table of two stacked bank pairs or, in the second column, the checkpoint pair under the chooser pair. Table 1 stands at the west edge, then the checkpoint and chooser column under the notch corner, then tables 2 to 5, longer histories further east. Channels and halos are those of 2.1 (6.48 um channels with 4.32 um of rows, 1.08 um halos, 2.16 um between columns). Under the tables runs a value strip of 4.32 um of rows, so the value and flush pins spread over the whole south edge with their capture registers beside them, and above the tables the 2.16 um strip for the ``final_`` pins. The value strip was first 2.16 um, but the 453 value inputs, timed from a register at the mean clock arrival with a minimum delay of 0, each need a hold buffer, and that strip could not hold them (run compact-3, ``runs/21_compact.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -447,22 +447,22 @@ The south arm holds six macro columns, each a table of two stacked bank pairs or
      - the core margin and a halo, six columns of 23.20 um with 2.16 um between them, a halo, the 2.16 um scan strip and the core margin, on the 0.54 um grid
      - 156.60 um
    * - H\ :sub:`y`
-     - the core margin, the value strip and a halo to the first macro grid point (4.32 um), two stacked pairs of 68.16 um, a halo and the ``final_`` strip
-     - 76.14 um
+     - the core margin, the value strip and a halo to the first macro grid point (6.48 um), two stacked pairs of 68.16 um, a halo and the ``final_`` strip, on the grid
+     - 78.30 um
    * - H
      - the largest height on the grid that keeps W x H under 18,000 um\ :sup:`2`
      - 114.48 um
    * - W\ :sub:`x`
-     - the notch corner that gives the notch 25% of the box, rounded up to the grid
-     - 39.96 um
+     - the notch corner that gives the notch 24.5% of the box, rounded up to the grid
+     - 35.64 um
    * - Box and notch
      -
-     - 17,928 um\ :sup:`2` (16.9% less than 2.1), notch 24.94%
+     - 17,928 um\ :sup:`2` (16.9% less than 2.1), notch 24.43%
    * - L and utilization
      - 1,686.4 um\ :sup:`2` of synthesized cells and 6,741.5 um\ :sup:`2` of macros
-     - 13,455.6 um\ :sup:`2`, 62.63%
+     - 13,551.2 um\ :sup:`2`, 62.19%
 
-The box is the target and the utilization follows from it (review D1). ``flow/config_compact.mk`` states the plan's utilization as 62.7%, and the floorplan check stops on a box over 18,000 um\ :sup:`2`, on a notch outside 24 to 27% and on a utilization more than 1 point from the plan.
+The box is the target and the utilization follows from it (review D1). The notch target is 24.5% rather than 25%, so that the west arm keeps its width within the bounds. ``flow/config_compact.mk`` states the plan's utilization as 62.2%, and the floorplan check stops on a box over 18,000 um\ :sup:`2`, on a notch outside 24 to 27% and on a utilization more than 1 point from the plan.
 
 Regions and rows
 ~~~~~~~~~~~~~~~~
@@ -473,34 +473,34 @@ Regions and rows
    * - Region
      - Rows
      - Logic planned there
-   * - West arm, 39.96 x 38.34 um above the tables
-     - 1,452 um\ :sup:`2`
+   * - West arm, 35.64 x 36.18 um above the tables
+     - 1,213 um\ :sup:`2`
      - the history register and restore, the hashes, the select with the final registers at the notch corner, the checkpoint logic, training, the counters, the AHB-Lite slave and the crossings, and the fetch, retire, AHB-Lite and clock pins
    * - Twelve channels
      - 1,820 um\ :sup:`2`
      - each table's bank select, tag compare, hit registers and write expansion, the chooser's counter select, and the checkpoint copies' read registers
    * - Value strip under the tables
-     - 334 um\ :sup:`2`
-     - value capture and its clock gates beside the 461 value and flush pins
+     - 667 um\ :sup:`2`
+     - value capture, its clock gates and the hold buffers of its inputs, beside the 461 value and flush pins
    * - Strip under the notch's horizontal edge
-     - 213 um\ :sup:`2`
+     - 214 um\ :sup:`2`
      - final_* port buffers, and spill from the channels
    * - Whole L
-     - 3,818 um\ :sup:`2`
-     - 2,215 um\ :sup:`2` of the spare base's placed cells would fill 58%
+     - 3,914 um\ :sup:`2`
+     - 2,215 um\ :sup:`2` of the spare base's placed cells would fill 57%
 
-The fetch column and the corner square of 2.1 are gone: the fetch pins take the north edge of the west arm, which is all logic, and the corner square's logic moves into the west arm, whose rows are 45% of the corner square's for 65% of its cells. The upper channels, nearly empty in 2.1, take the spill of their lower pairs, and the value strip replaces 2.1's 10.8 um strip of rows beside the flush copy. Global placement keeps the density of 0.62 and the padding of one site a side of 2.1: at global placement the design has about 1,750 um\ :sup:`2` of cells, 2,130 with padding, which is 56% of the rows, so the placer can pack the west arm to 62% and still leave the rest to the channels. The floorplan check reports the density of each region on the newest placed database and stops above 80% (review D3).
+The fetch column and the corner square of 2.1 are gone: the fetch pins take the north edge of the west arm, which is all logic, the value capture moves into the value strip, and the rest of the corner square's logic into the west arm, whose rows are 38% of the corner square's. The upper channels, nearly empty in 2.1, take the spill of their lower pairs. Global placement keeps the density of 0.62 and the padding of one site a side of 2.1, since the whole design fills 58% of the rows at global route and no region needs more than 0.62 at global placement. At global route of run compact-6 the west arm is at 59%, the channels at 51%, the value strip at 76% and the strip under the notch edge at 45%. The floorplan check reports the density of each region on the newest placed database and stops above 80% (review D3).
 
 Paths, clock tree and supply
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The longest steps move: the fetch capture and the hashes sit in the west arm, so the hash reaches table 5's banks across the row of columns (about 150 um), and the hits come back to the select at the notch corner over a similar distance. The value fold spans the whole south edge before its six bits reach the history register in the west arm.
 
-The clk_core sinks split into six regions: the west arm, the value strip and three pairs of macro columns (``CLOCK_VALUE_TOP`` and ``CLOCK_COLUMN_SPLITS``), each with a tap at the centre of its flops and macro clock gates, and the root between them as in 2.1. The clock ports keep the top of the west pins, as in 1.0, so the trunk from the port to the root is about 114 um. Register clock gates whose flops lag the mean arrival by more than 10 ps move to their region's tap, and delay buffers then bring their flops back to just ahead of the mean. The value strip's operand registers then lead the mean by about 20 ps, which helps both their zero-delay inputs at hold and the fold into the history at setup.
+The clk_core sinks split into four regions: the west arm and three pairs of macro columns, each with the value strip below it (``CLOCK_COLUMN_SPLITS``). Each region has a tap at the centre of its flops and macro clock gates, and the root lies between them as in 2.1. The clock ports keep the top of the west pins, as in 1.0, so the trunk from the port to the root is about 117 um and the farthest tap is 200 um from the port along the axes. Register clock gates whose flops lag the mean arrival by more than 10 ps move to their region's tap, and delay buffers then bring their flops back to just ahead of the mean, which helps the value inputs at hold and the fold into the history at setup. The tree step estimates clock wires with M5's own figures, which the routed clock of this outline follows, and balances the regions within 13 ps, more than half a delay buffer (runs compact-4 to compact-6).
 
 The core grid is that of 2.1 (M5 to M7 straps, M8 and M9 at a 21.6 um mesh pitch) drawn over the new outline, and the macros are 2.16 um closer together in a single row.
 
-Spare cells follow the plan of the spare base with a 6 x 4 grid over the core box. Points in the notch within half a pitch of its edges move out, and those deeper in are dropped, which leaves 20 clusters of 18 cells.
+Spare cells follow the plan of the spare base with a 6 x 4 grid over the core box. Points in the notch within half a pitch of its edges move out, and those deeper in are dropped, which leaves 20 clusters of 18 cells (360 cells, 2.3% of the placed cells at global route of run compact-6, every register within 27 um of a cluster).
 
 Synthesis keeps the per-module mapping of the spare base, at a cost of 1,829 cells and 192 um\ :sup:`2` in the base (``runs/18_spare_base.rst``). Keeping hierarchy only where an equivalence needs it would first need a list of the modules that a later change may touch, and the history's value fold, which broke the proof of 2.1's first ECO attempt, sits in ``vbp_history`` with the capture registers, so most of that cost would stay.
 

@@ -31,6 +31,12 @@ region-study: spare
 	  || { grep "STUDY ERROR" build/reports/region_study.txt; exit 1; }
 	@grep -v "^\[\|^swig\|^OpenROAD\|^Features\|^This program\|^Components" build/reports/region_study.txt
 
+# MODEL AGAINST FLAT
+# The views' timing models of 3.0 against flat timing of the same views, port class by port class.
+.PHONY: compact-port-table
+compact-port-table:
+	python3 scripts/port_slack_table.py $(COMPACT_DIR) --rst
+
 # OWN CHECKS
 compact-checks:
 	DESIGN_JSON=$(ECO2_SOURCE)/design.json $(COMPACT_CHECKS) scripts/xcheck.sh

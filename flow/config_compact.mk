@@ -33,3 +33,8 @@ export LATE_CONSTRAINTS = 1
 # than the tolerance and start the others climbing after it.
 export CLOCK_WIRE_CAP = 0.1716
 export CLOCK_BALANCE_PS = 13
+
+# ECO
+# Hold repair on the routed database keeps 20 ps of setup slack on the paths it delays. In run compact-6 it
+# put a second delay cell on a value input whose setup then missed sign-off by 1.2 ps.
+export ECO_HOLD_SETUP_MARGIN_PS = 20

@@ -128,8 +128,15 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -
 # The delay cells are freed for hold repair only. With them free, repair_design took HB1xp67 as a repeater on a
 # long wire.
 unset_dont_use $::env(HOLD_CELLS)
+# With ECO_HOLD_SETUP_MARGIN_PS, hold repair leaves that much setup slack on the paths it delays. Sign-off
+# measures the port budgets from a register of its own choice, so a port path that this session's register
+# leaves just met can miss there.
+set hold_setup_margin {}
+if {[info exists ::env(ECO_HOLD_SETUP_MARGIN_PS)] && $::env(ECO_HOLD_SETUP_MARGIN_PS) ne ""} {
+  set hold_setup_margin [list -setup_margin $::env(ECO_HOLD_SETUP_MARGIN_PS)]
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
-  -verbose
+  {*}$hold_setup_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 step_done repair
