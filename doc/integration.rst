@@ -3,7 +3,48 @@ Integration
 
 VBP reaches core assembly as one flat hard block, ``vbp``, in ASAP7. Its outline is an L that wraps the north-east notch where TAGE sits, and it holds 24 fakeregfile_128x64 macros. Signals use M1 to M7, and the supply comes in on M8 and M9. Its ports and registers are specified in the interface specification (``interface.rst``) and its structure in the plan (``plan.rst``). These notes give what the core needs to place, connect, clock and time the block.
 
-The block comes in two speed grades with one abstract: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0 and 2.1). Release 2.1, the current one, is the 1.0 GHz grade with spare cells and one more rule at the ports, described below. Release 1.1 changed one rule at the ports: when tage_valid is low in t+4, every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken (``interface.rst``, Prediction). tage_valid may therefore be low in t+4 of a block in 1.1. Nothing else changes at the ports. The change was made as an ECO on the routed 1.0 layout (``runs/12_eco_1_1.rst``): 39 cells added, 16 removed, no cell moved, pins, outline and clock tree unchanged, and the abstract is the same file as 1.0's. The 1.1 views also fix three faults of the 1.0 views (H1 to H3 in ``design_review.rst``), described below.
+The block comes in two speed grades with one abstract: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0 and 2.1). Release 3.0 is 2.1 in a smaller outline with an abstract of its own, described first below. Release 2.1 is the 1.0 GHz grade with spare cells and one more rule at the ports, described below. Release 1.1 changed one rule at the ports: when tage_valid is low in t+4, every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken (``interface.rst``, Prediction). tage_valid may therefore be low in t+4 of a block in 1.1. Nothing else changes at the ports. The change was made as an ECO on the routed 1.0 layout (``runs/12_eco_1_1.rst``): 39 cells added, 16 removed, no cell moved, pins, outline and clock tree unchanged, and the abstract is the same file as 1.0's. The 1.1 views also fix three faults of the 1.0 views (H1 to H3 in ``design_review.rst``), described below.
+
+Release 3.0
+-----------
+
+Release 3.0 (``vbp_compact``) is the function, clocks, budgets, memories and ports of release 2.1 in a smaller L, for a core that places one block per core and 64 per die (``plan.rst``, Compact outline). It does not drop into the place of the earlier releases: the outline, the notch and the pin positions change, and it has a ``vbp.lef`` of its own. ``make compact`` writes its views into ``build/vbp_compact/views/``, with the same files as 2.1's, read back in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2.1 (and 1.0 to 2.0)
+     - 3.0
+   * - Box
+     - 147.42 x 146.34 um, 21,573 um\ :sup:`2`
+     - 156.60 x 114.48 um, 17,928 um\ :sup:`2`
+   * - Notch corner and notch for TAGE
+     - (68.04, 73.98), 79.38 x 72.36 um, 26.6% of the box
+     - (35.64, 78.30), 120.96 x 36.18 um, 24.4% of the box
+   * - Area of the L
+     - 15,830 um\ :sup:`2`
+     - 13,551 um\ :sup:`2`
+   * - West edge (M4): ahb_*, core_rst_n, hresetn, retire_*, then hclk and clk_core at the top
+     - y = 0.83 to 37.55 um
+     - y = 76.76 to 113.48 um, five tracks apart
+   * - North edge (M5): fetch_*
+     - x = 53.87 to 65.96 um
+     - x = 3.23 to 33.47 um, ten tracks apart
+   * - Notch's vertical edge (M4): tage_*, packed against the corner
+     - y = 74.51 to 74.80 um at x = 68.04
+     - y = 78.83 to 79.12 um at x = 35.64
+   * - Notch's horizontal edge (M5): final_*, packed against the corner
+     - x = 68.56 to 70.43 um at y = 73.98
+     - x = 36.16 to 38.03 um at y = 78.30
+   * - South edge (M5): value_*, flush_*
+     - x = 0.92 to 67.16 um, three tracks apart
+     - x = 1.02 to 155.58 um, seven tracks apart
+   * - East edge of the south arm (M4): scan_en, test_mode, scan_in, scan_out
+     - y = 2.22 to 71.82 um
+     - y = 2.56 to 75.76 um
+
+Every port keeps its layer, its edge and its order along the edge. The clock entry pins stay the two highest west pins, at y = 113.24 (hclk) and 113.48 um (clk_core). The supply comes in on the same M8 and M9 straps (1.6 um wide, 21.6 um pitch, VSS from 2.28 um and VDD from 4.68 um) drawn over the new outline: five VDD and six VSS straps on M8, seven VDD and eight VSS on M9. The SDC files are those of 2.1, with the same periods and budgets. The chains hold the same 2,121 flops, stitched again on the new placement: 161 in chains 0 to 6, 8 and 9, 166 in chain 7, 155 in chain 10 and 351 in chain 11, where 2.1 has 166 in chain 8. The 20 spare flops are clocked from clk_core and lie on no chain.
 
 Release 2.1
 -----------
