@@ -35,6 +35,9 @@ export CLOCK_WIRE_CAP = 0.1716
 export CLOCK_BALANCE_PS = 13
 
 # ECO
-# Hold repair on the routed database keeps 20 ps of setup slack on the paths it delays. In run compact-6 it
-# put a second delay cell on a value input whose setup then missed sign-off by 1.2 ps.
+# Hold repair on the routed database keeps 20 ps of setup slack on the paths it delays, and takes only the
+# two smallest delay cells. The value inputs miss hold at FF by at most 3 ps when routed, and in run
+# compact-6 the repair mended each with an HB4xp67 (57 ps at FF, 160 ps at SS), which behind the delay
+# cell of the earlier repair left one of them 1.2 ps short of setup at sign-off.
 export ECO_HOLD_SETUP_MARGIN_PS = 20
+export ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R

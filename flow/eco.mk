@@ -2,7 +2,8 @@
 # The stage repairs only what misses the constraints, the library limits or the margins in flow/config.mk,
 # and otherwise writes the routed database through unchanged.
 ECO_VARS = $(REPAIR_VARS) ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_PS ECO_CLOCK_FIXES ECO_ROUTE_ROUNDS \
-  FILL_CELLS $(if $(ECO_LATE_CONSTRAINTS),ECO_LATE_CONSTRAINTS) $(if $(ECO_HOLD_SETUP_MARGIN_PS),ECO_HOLD_SETUP_MARGIN_PS)
+  FILL_CELLS $(if $(ECO_LATE_CONSTRAINTS),ECO_LATE_CONSTRAINTS) $(if $(ECO_HOLD_SETUP_MARGIN_PS),ECO_HOLD_SETUP_MARGIN_PS) \
+  $(if $(ECO_HOLD_CELLS),ECO_HOLD_CELLS)
 
 .PHONY: eco
 

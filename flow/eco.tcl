@@ -127,7 +127,12 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
 # The delay cells are freed for hold repair only. With them free, repair_design took HB1xp67 as a repeater on a
 # long wire.
-unset_dont_use $::env(HOLD_CELLS)
+# ECO_HOLD_CELLS, where set, narrows the delay cells of this repair.
+if {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS) ne ""} {
+  unset_dont_use $::env(ECO_HOLD_CELLS)
+} else {
+  unset_dont_use $::env(HOLD_CELLS)
+}
 # With ECO_HOLD_SETUP_MARGIN_PS, hold repair leaves that much setup slack on the paths it delays. Sign-off
 # measures the port budgets from a register of its own choice, so a port path that this session's register
 # leaves just met can miss there.

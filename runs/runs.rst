@@ -386,3 +386,73 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 2215
      - 20_release_2_1
+   * - ref-2.1 (clean rebuild of 6cc7469)
+     - 5
+     - rebuild of the five configurations of 2.1 as the reference of 3.0; sign-off of vbp_1000_spare, SIGNOFF PASS with the release record's figures
+     - +40.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 2215
+     - 21_compact
+   * - compact-1
+     - 5
+     - global route; clock tree 84.0 ps of skew and 359.6 ps of insertion, 918 hold buffers on the value inputs
+     - +9.0
+     - 0
+     - 
+     - 0
+     - 
+     - 2240
+     - 21_compact
+   * - compact-2
+     - 5
+     - repair after the clock tree, value valids -34.8 ps behind a 161 ps hold buffer
+     - -34.8
+     - -106.2
+     - 
+     - 
+     - 
+     - 2186
+     - 21_compact
+   * - compact-3
+     - 5
+     - repair after the clock tree, detailed placement failed on 7 flops of the 2.16 um value strip
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21_compact
+   * - compact-4
+     - 5
+     - global route; clock insertion 358.9 ps, over the specification's 350 ps
+     - +6.3
+     - 0
+     - +9.4
+     - 0
+     - 
+     - 2254
+     - 21_compact
+   * - compact-5
+     - 5
+     - clock tree without a value region, regions still climbing to 310 ps, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21_compact
+   * - compact-6
+     - 5
+     - sign-off of vbp_compact, SIGNOFF FAIL on slack: one value input -1.2 ps at SS behind two HB4xp67 in series
+     - -1.2
+     - -1.2
+     - +9.1
+     - 0
+     - 0
+     - 2271
+     - 21_compact

@@ -50,6 +50,23 @@ vbp_1000_spare,setup_slack_ns,0.04047
 vbp_1000_spare,synth_cells,12482
 vbp_1000_spare,timed_endpoints,12206
 vbp_1000_spare,wire_length_um,147813
+vbp_compact,bench_fetch_to_final_cycles,5
+vbp_compact,bench_flush_to_prediction_cycles,2
+vbp_compact,bench_predictions_per_kcycle,1000
+vbp_compact,bench_trained_blocks_per_kcycle,1000
+vbp_compact,cell_area_um2,2268.06
+vbp_compact,core_area_um2,17346.7
+vbp_compact,die_area_um2,17927.6
+vbp_compact,excepted_endpoints,880
+vbp_compact,exceptions,12
+vbp_compact,hold_slack_ns,0.0091
+vbp_compact,max_delays_ns,1
+vbp_compact,period_ns,1
+vbp_compact,power_mw,89.8093
+vbp_compact,setup_slack_ns,0.004349
+vbp_compact,synth_cells,12493
+vbp_compact,timed_endpoints,12206
+vbp_compact,wire_length_um,165053
 vbp_eco1,bench_fetch_to_final_cycles,5
 vbp_eco1,bench_flush_to_prediction_cycles,2
 vbp_eco1,bench_predictions_per_kcycle,1000

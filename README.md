@@ -1,6 +1,6 @@
 # Baikonur-VBP
 
-Baikonur-VBP is a value-correlated branch predictor that sits beside a server core's TAGE predictor. Every clk_core cycle it looks up one 64-byte fetch block with up to two conditional branches in five tagged tables, indexed by hashes of the block address and a 48-bit history of load and compare values, and a chooser takes its direction or TAGE's at the override stage. Every cycle it trains on one retired block. It comes in two speed grades with the same outline and pins: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0 and 2.1). It is one flat ASAP7 block, `vbp`, with 24 fakeregfile_128x64 two-port macros in an L-shaped outline of 147.42 x 146.34 um around TAGE, and an AHB-Lite port on a 400 MHz hclk for its enable, hash seeds, table clear and event counters.
+Baikonur-VBP is a value-correlated branch predictor that sits beside a server core's TAGE predictor. Every clk_core cycle it looks up one 64-byte fetch block with up to two conditional branches in five tagged tables, indexed by hashes of the block address and a 48-bit history of load and compare values, and a chooser takes its direction or TAGE's at the override stage. Every cycle it trains on one retired block. It comes in two speed grades: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0, 2.1 and 3.0). It is one flat ASAP7 block, `vbp`, with 24 fakeregfile_128x64 two-port macros in an L-shaped outline around TAGE, and an AHB-Lite port on a 400 MHz hclk for its enable, hash seeds, table clear and event counters. Releases 1.0 to 2.1 share one outline, 147.42 x 146.34 um with the notch corner at (68.04, 73.98) um. Release 3.0 is 2.1 in a compact outline of 156.60 x 114.48 um with the notch corner at (35.64, 78.30) um, 16.9% smaller, for a die with 64 of them.
 
 ![Routed layout of the spare base of release 2.1 (run spare-3), whose cells release 2.1 keeps: the L outline with the notch for TAGE, the 24 macros labelled by table and bank, the standard cells coloured by the unit of the registers they feed, the clock tree and hold buffers in their own colours, and the 21 spare-cell clusters in green, drawn a micron larger than the cells; wires, taps and fill are not drawn](runs/layout_spare.png)
 
@@ -11,6 +11,14 @@ Release 2.1 is the current one: the 1.0 GHz grade built again with spare-cell cl
 Release 2.0 is the function of release 1.1 with clk_core at 1.000 GHz, the DDR5-8000 memory clock divided by four, laid out anew in the outline, pins and supply straps of 1.0. `make signoff` from a clean checkout of its release commit 4150091 gave SIGNOFF PASS for `vbp`, `vbp_eco1` and `vbp_1000` (`runs/16_release_2_0.rst`).
 
 Release 1.1 changed one rule at the ports: when TAGE gives no answer for a block (tage_valid low in t+4), every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken. It was made as an ECO on the signed-off 1.0 layout, and its hand-off views fix three faults of 1.0's. `make signoff` from a clean checkout of its release commit d420e3f gave SIGNOFF PASS for `vbp` (1.0) and `vbp_eco1` (1.1), and `signoff run --release` passed on both (`runs/13_release_1_1.rst`).
+
+## Release 3.0
+
+Release 3.0 (`vbp_compact`) is the function, clocks, budgets, memories and ports of 2.1 laid out anew in a smaller L (`make compact`, into `build/vbp_compact/`, configuration `signoff/vbp_compact.toml` with the locked `signoff/vbp_compact.limits.toml`). It is built as RTL from the 2.1 sources, with the spare plan and per-module synthesis of the spare base, and reads `flow/config_compact.mk` on top of their settings, so the five earlier configurations build as before. The outline is derived in `doc/plan.rst` (Compact outline) from `make region-study`, which measures the routed spare base of 2.1 by region and unit: every table stands in the south arm, six macro columns wide with the checkpoint and chooser pairs under the notch corner, a value strip of 4.32 um under them takes the 461 value and flush pins, and the west arm holds only logic, with the fetch pins on its north edge. The box is the largest under 18,000 um2 at that width (17,928 um2), and the notch corner gives the notch 24.4% of it. The floorplan check stops on the box, the notch share and a region over 80% full (review D1 to D3). The clock tree has four regions with their own taps, and the repair stages read the constraints after the parasitics.
+
+Six runs came before the release (`runs/21_compact.rst`). The first showed the value inputs' hold buffers and the clock tree as the hard parts: a 2.16 um value strip overflowed, region balancing climbed to 359 ps of insertion, and the routed ECO's delay cells left one value input 1.2 ps short at sign-off. The clean build of 2.1's commit on this machine (run ref-2.1) is the reference of the earlier configurations, since the folders of the 2.1 release run were not kept.
+
+The directed run `make weak-clear-rtl` (`tests/directed/vbp_weak_clear_tb.sv`) closes W20 and E3: it starts a table clear in t+2 to t+5 of a block with a weak provider and passes on the 2.1 RTL, and `make weak-clear-gates` runs it on a routed netlist (`make compact-checks` runs it on 3.0's).
 
 ## Release 2.1
 
@@ -169,6 +177,8 @@ Closed for 2.0: the study of 1.1 at 1.000 ns, the grade's constraints from the s
 
 Closed for 2.1: the spare plan and the spare base, the weak-provider change with its review (W1 to W21), bench and patches, the metal-only ECO procedure and its run with frozen figures and goals, the views of 2.1, the cause of 2.0's hold gap under the model's constraints, the leakage split and the model-against-flat table on the 2.1 views.
 
+Closed for 3.0: the study of 2.1 by region, the compact outline with its review (D1 to D3), its floorplan, clock tree, supply, spares and scan on the new placement, its views with their own abstract, the comparison with 2.1, and the directed clear run against a weak provider (W20, E3).
+
 Limits that remain, for every configuration unless named:
 
 - The macro has a typical-only timing view and states no internal clock delay, so every figure that rests on it is an estimate.
@@ -176,9 +186,10 @@ Limits that remain, for every configuration unless named:
 - The port timing models are nominal, because the model writer drops the OCV derates.
 - DRC runs on 45 of the 225 windows that the sign-off command draws.
 - Sign-off's `rtl` check is not a full proof on 1.0, 1.1, the spare base and 2.1. On 1.0 and 1.1 it proved 10,001 of its 10,002 compare points, and the next state of history[4] rests on 64 random runs of 20,000 cycles with no difference. On the spare base and 2.1 (per-module synthesis) history[0] and history[1] rest on such runs, 10,009 of 10,011 points being proved. On the grade's netlist (run grade-2) it proved every point, but a proof of one netlist says nothing of another.
-- No bench run places a clear start exactly in t+3 of a block (review E3), nor in t+3 or t+4 of a block with a weak provider (W20).
+- The clear run of 3.0 finds the clear's first cycle through COUNT_TRAINED, since the interface fixes no latency from the CLEAR write to it, so a fault that moved the hit mask and the training mask by the same cycle would pass it.
 - The metal-only ECO routes every changed net again whole. A change that taps a net wired above M4 would change those layers too, and should tap a local copy of the signal instead.
 - The spare base's per-module synthesis costs 1,829 logic cells and 192 um2 over the flat synthesis of 2.0, and 22 registers that flat synthesis merges (`runs/18_spare_base.rst`).
+- Release 3.0 has its own abstract and pin positions, so it does not drop into the place of the earlier releases, and its notch for TAGE is 120.96 x 36.18 um where theirs is 79.38 x 72.36 um.
 
 ## Tools
 
@@ -188,10 +199,10 @@ The project needs `signoff` (the sign-off command installed on the build machine
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks' self-tests, the bench of 1.1, of the grade and of 2.1, and the grade's flow through global placement with `signoff run --early` and the floorplan check on it |
-| `make` | Every result: synthesis to GDS of 1.0, the 1.1 ECO, the grade, the spare base and the 2.1 ECO, the hand-off views of all five in `build/vbp/views/`, `build/vbp_eco1/views/`, `build/vbp_1000/views/`, `build/vbp_1000_spare/views/` and `build/vbp_eco2/views/` (`doc/integration.rst`; those of 2.1 are the release's), and the diffs of their abstracts against 1.0's |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks' self-tests, the bench of 1.1, of the grade and of 2.1, the clear run on the 2.1 sources, the grade's flow through global placement with `signoff run --early` and the floorplan check on it, and the compact derivative through detailed placement with `signoff run --early` and its floorplan check |
+| `make` | Every result: synthesis to GDS of 1.0, the 1.1 ECO, the grade, the spare base, the 2.1 ECO and the compact derivative, the hand-off views of all six in `build/vbp/views/`, `build/vbp_eco1/views/`, `build/vbp_1000/views/`, `build/vbp_1000_spare/views/`, `build/vbp_eco2/views/` and `build/vbp_compact/views/` (`doc/integration.rst`), and the diffs of the first five abstracts against 1.0's |
 | `make place` | Synthesis through detailed placement and the placed timing report, in `build/vbp/` |
-| `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/vbp.toml`, `signoff/vbp_eco1.toml`, `signoff/vbp_1000.toml`, `signoff/vbp_1000_spare.toml` and `signoff/vbp_eco2.toml`, each followed by the own checks on its database (`make checks`, `make checks-eco1`, `make grade-checks`, `make spare-checks`, `make eco2-checks`) |
+| `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/vbp.toml`, `signoff/vbp_eco1.toml`, `signoff/vbp_1000.toml`, `signoff/vbp_1000_spare.toml`, `signoff/vbp_eco2.toml` and `signoff/vbp_compact.toml`, each followed by the own checks on its database (`make checks`, `make checks-eco1`, `make grade-checks`, `make spare-checks`, `make eco2-checks`, `make compact-checks`) |
 | `make eco1` | The 1.1 ECO alone from the routed 1.0 database, into `build/vbp_eco1/` (`runs/12_eco_1_1.rst`) |
 | `make grade` | The 1.0 GHz grade alone, from synthesis to its views, in `build/vbp_1000/`; `make grade-STAGE` runs the grade to one stage, such as `grade-place` or `grade-global_route` |
 | `make grade-study`, `make grade-compare` | Setup paths by class at SS: the routed 1.1 database under the grade's constraints and its own, and the grade's database (`runs/14_grade_study.rst`) |
@@ -202,6 +213,9 @@ The project needs `signoff` (the sign-off command installed on the build machine
 | `make spare-compare`, `make leakage`, `make port-table` | Setup paths by class on the spare base and the ECO, leakage split into macros, flavours and spares for 1.1 to 2.1 after their sign-off runs, and the model-against-flat table of the 2.1 views |
 | `make bench`, `make bench-eco1`, `make bench-grade`, `make bench-eco2` | The bench alone under signoff, on the sources, on the 1.1 copy, on the grade's copy at 1.000 ns, or on the 2.1 copy |
 | `make bench-eco2-on-2-0` | The bench of 2.1 on the RTL of 2.0, which must fail in run weak (`runs/17_weak_on_2_0.rst`) |
+| `make compact` | Release 3.0 alone, from synthesis to its views, in `build/vbp_compact/`; `make compact-STAGE` runs it to one stage; `make compact-checks` runs the own checks and the clear run on its netlist |
+| `make region-study`, `make compact-port-table` | The routed spare base of 2.1 measured by region, unit, routing demand and pipeline step, and the model-against-flat table of the 3.0 views |
+| `make weak-clear-rtl`, `make weak-clear-gates NETLIST=...` | The directed clear run against a weak provider, on the 2.1 sources or on a routed netlist |
 
 `THREADS` (default 8) sets the thread count of every tool. Each stage reruns only when the content of its inputs changes.
 
@@ -213,9 +227,9 @@ The project needs `signoff` (the sign-off command installed on the build machine
 | `eco/` | Patches of release 1.1 to the RTL and the tests, which the grade takes too, those of release 2.1, and the gate-level change of the 2.1 ECO |
 | `tb/` | Testbench and the macro's simulation model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tests/` | Model tests and generated vectors |
+| `tests/` | Model tests, generated vectors and the directed clear run (`tests/directed/`) |
 | `doc/` | Plan, interface specification, design review |
-| `flow/` | Constraints by mode with the grade table, settings (`config.mk`, `config_1000.mk` for the grade and `config_spare.mk` for the spare base) and OpenROAD stages |
+| `flow/` | Constraints by mode with the grade table, settings (`config.mk`, `config_1000.mk` for the grade, `config_spare.mk` for the spare base and `config_compact.mk` for 3.0) and OpenROAD stages |
 | `scripts/` | Floorplan, pins, scan, spare cells and the metal-only ECO on OpenDB, and the project's own checks and reports |
-| `signoff/` | Sign-off configurations of 1.0, 1.1, the grade, the spare base and 2.1, their shared parts, the specification's limits of each grade and the open items |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, the grade, the spare base, 2.1 and 3.0, their shared parts, the specification's limits of each grade and of 3.0, and the open items |
 | `runs/` | Run table and records |
