@@ -46,6 +46,100 @@ Release 3.0 (``vbp_compact``) is the function, clocks, budgets, memories and por
 
 Every port keeps its layer, its edge and its order along the edge. The clock entry pins stay the two highest west pins, at y = 113.24 (hclk) and 113.48 um (clk_core). The supply comes in on the same M8 and M9 straps (1.6 um wide, 21.6 um pitch, VSS from 2.28 um and VDD from 4.68 um) drawn over the new outline: five VDD and six VSS straps on M8, seven VDD and eight VSS on M9. The SDC files are those of 2.1, with the same periods and budgets. The chains hold the same 2,121 flops, stitched again on the new placement: 161 in chains 0 to 6, 8 and 9, 166 in chain 7, 155 in chain 10 and 351 in chain 11, where 2.1 has 166 in chain 8. The 20 spare flops are clocked from clk_core and lie on no chain.
 
+The clock figures of 3.0 at SS and FF (``summary.txt`` and ``make compact-checks`` of run compact-8) are in the table below. The clock enters at the same pins, but the trunk from the port to the root is longer, so insertion is 43 ps higher than in 2.1. The models are written and read back as in 2.1, one session a corner. No register follows sign-off's reference register within 1 ps at all three corners (1.502 ps at best), so, as on 1.0, the views have the SDC of each mode and corner and no file that serves every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core
+     - 2.1 (run eco2-2)
+     - 3.0 (run compact-8)
+   * - Insertion at SS, FF
+     - 262.9, 163.5 ps
+     - 306.0, 205.1 ps
+   * - Skew over flops and macro clock pins at SS, FF (estimate)
+     - 29.1, 25.5 ps
+     - 54.8, 44.8 ps
+   * - Hold at FF under the model's constraints
+     - 8.2 ps
+     - 8.2 ps
+   * - Worst setup at SS under the model's constraints
+     - 49.4 ps (views of the rebuild ref-2.1)
+     - 4.3 ps, the value fold into the history
+
+The model against flat timing of the same views (``make compact-port-table``, run compact-8, func mode, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack at SS, model
+     - Setup slack at SS, flat with OCV
+     - Hold slack at FF, model
+     - Hold slack at FF, flat with OCV
+   * - ``tage_*``
+     - 250.1
+     - 196.0
+     - 58.5
+     - 30.6
+   * - ``final_*``
+     - 412.9
+     - 423.7
+     - 64.3
+     - 49.5
+   * - ``fetch_*``
+     - 294.1
+     - 244.9
+     - 48.2
+     - 21.1
+   * - ``retire_*``
+     - 184.6
+     - 135.2
+     - 34.2
+     - 9.5
+   * - ``value_*``
+     - 81.6
+     - 38.4
+     - 35.8
+     - 8.2
+   * - ``flush_*``
+     - 219.7
+     - 174.9
+     - 40.5
+     - 14.4
+   * - ``core_rst_n``
+     - 97.1
+     - 48.3
+     - 34.5
+     - 8.2
+   * - ``hresetn``
+     - 855.3
+     - 799.1
+     - 61.7
+     - 42.7
+   * - ahb_* inputs
+     - 883.4
+     - 832.5
+     - 30.3
+     - 13.2
+   * - ahb_* outputs
+     - 1283.3
+     - 1288.6
+     - 51.2
+     - 38.7
+   * - scan_in 0 to 10
+     - 221.9
+     - 173.9
+     - 35.7
+     - 8.2
+   * - scan_out 0 to 10
+     - 205.0
+     - 211.0
+     - 101.0
+     - 84.9
+
+As in 2.1, the models are nominal: OCV costs up to 56.2 ps of setup at SS (hresetn) and up to 27.9 ps of hold at FF (tage_*) in the flat block. The value_* inputs keep 38.4 ps of setup and 8.2 ps of hold with OCV.
+
 Release 2.1
 -----------
 

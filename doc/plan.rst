@@ -457,7 +457,7 @@ The south arm holds six macro columns, each a table of two stacked bank pairs or
      - 35.64 um
    * - Box and notch
      -
-     - 17,928 um\ :sup:`2` (16.9% less than 2.1), notch 24.43%
+     - 17,928 um\ :sup:`2` (16.9% less than 2.1), notch 24.41%
    * - L and utilization
      - 1,686.4 um\ :sup:`2` of synthesized cells and 6,741.5 um\ :sup:`2` of macros
      - 13,551.2 um\ :sup:`2`, 62.19%

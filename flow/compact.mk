@@ -31,6 +31,13 @@ region-study: spare
 	  || { grep "STUDY ERROR" build/reports/region_study.txt; exit 1; }
 	@grep -v "^\[\|^swig\|^OpenROAD\|^Features\|^This program\|^Components" build/reports/region_study.txt
 
+# PATH CLASSES
+# Setup paths by class at SS on the derivative, against the same classes of the spare base (spare-compare).
+.PHONY: compact-compare
+compact-compare: $(LIBS_$(CORNER)) $(MACRO_LIB)
+	@mkdir -p $(STUDY_DIR)
+	$(call study,$(COMPACT_DIR),$(GRADE),func,300,compact_func_$(GRADE))
+
 # MODEL AGAINST FLAT
 # The views' timing models of 3.0 against flat timing of the same views, port class by port class.
 .PHONY: compact-port-table

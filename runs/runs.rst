@@ -456,3 +456,23 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 2271
      - 21_compact
+   * - compact-7
+     - 5
+     - routed ECO with a 20 ps setup margin on hold repair, the same 97 HB4xp67, stopped
+     - +2.9
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 
+     - 21_compact
+   * - compact-8
+     - 5
+     - sign-off of vbp_compact, SIGNOFF PASS
+     - +4.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2268
+     - 21_compact

@@ -2,6 +2,8 @@
 
 Baikonur-VBP is a value-correlated branch predictor that sits beside a server core's TAGE predictor. Every clk_core cycle it looks up one 64-byte fetch block with up to two conditional branches in five tagged tables, indexed by hashes of the block address and a 48-bit history of load and compare values, and a chooser takes its direction or TAGE's at the override stage. Every cycle it trains on one retired block. It comes in two speed grades: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0, 2.1 and 3.0). It is one flat ASAP7 block, `vbp`, with 24 fakeregfile_128x64 two-port macros in an L-shaped outline around TAGE, and an AHB-Lite port on a 400 MHz hclk for its enable, hash seeds, table clear and event counters. Releases 1.0 to 2.1 share one outline, 147.42 x 146.34 um with the notch corner at (68.04, 73.98) um. Release 3.0 is 2.1 in a compact outline of 156.60 x 114.48 um with the notch corner at (35.64, 78.30) um, 16.9% smaller, for a die with 64 of them.
 
+![Routed layout of release 3.0 (run compact-8): the compact L with the notch for TAGE, the six macro columns labelled by table and bank, the value strip under them, the west arm of logic, the standard cells coloured by the unit of the registers they feed, the clock tree and hold buffers in their own colours, and the 20 spare-cell clusters in green; wires, taps and fill are not drawn](runs/layout_compact.png)
+
 ![Routed layout of the spare base of release 2.1 (run spare-3), whose cells release 2.1 keeps: the L outline with the notch for TAGE, the 24 macros labelled by table and bank, the standard cells coloured by the unit of the registers they feed, the clock tree and hold buffers in their own colours, and the 21 spare-cell clusters in green, drawn a micron larger than the cells; wires, taps and fill are not drawn](runs/layout_spare.png)
 
 The pictures of release 2.0 (run grade-2) and release 1.1 (run eco1-dev) are `runs/layout_1000.png` and `runs/layout.png`. All are written by `flow/layout_picture.py` in the GDS step.
@@ -16,7 +18,7 @@ Release 1.1 changed one rule at the ports: when TAGE gives no answer for a block
 
 Release 3.0 (`vbp_compact`) is the function, clocks, budgets, memories and ports of 2.1 laid out anew in a smaller L (`make compact`, into `build/vbp_compact/`, configuration `signoff/vbp_compact.toml` with the locked `signoff/vbp_compact.limits.toml`). It is built as RTL from the 2.1 sources, with the spare plan and per-module synthesis of the spare base, and reads `flow/config_compact.mk` on top of their settings, so the five earlier configurations build as before. The outline is derived in `doc/plan.rst` (Compact outline) from `make region-study`, which measures the routed spare base of 2.1 by region and unit: every table stands in the south arm, six macro columns wide with the checkpoint and chooser pairs under the notch corner, a value strip of 4.32 um under them takes the 461 value and flush pins, and the west arm holds only logic, with the fetch pins on its north edge. The box is the largest under 18,000 um2 at that width (17,928 um2), and the notch corner gives the notch 24.4% of it. The floorplan check stops on the box, the notch share and a region over 80% full (review D1 to D3). The clock tree has four regions with their own taps, and the repair stages read the constraints after the parasitics.
 
-Six runs came before the release (`runs/21_compact.rst`). The first showed the value inputs' hold buffers and the clock tree as the hard parts: a 2.16 um value strip overflowed, region balancing climbed to 359 ps of insertion, and the routed ECO's delay cells left one value input 1.2 ps short at sign-off. The clean build of 2.1's commit on this machine (run ref-2.1) is the reference of the earlier configurations, since the folders of the 2.1 release run were not kept.
+Eight runs came before the release (`runs/21_compact.rst`). The first showed the value inputs' hold buffers and the clock tree as the hard parts: a 2.16 um value strip overflowed, region balancing climbed to 359 ps of insertion, and the routed ECO's delay cells left one value input 1.2 ps short at sign-off. Run compact-8, with the routed ECO's hold repair limited to the two smallest delay cells, gave SIGNOFF PASS at +4.3 ps of setup, the value fold into the history being the worst path. The clean build of 2.1's commit on this machine (run ref-2.1) is the reference of the earlier configurations, since the folders of the 2.1 release run were not kept.
 
 The directed run `make weak-clear-rtl` (`tests/directed/vbp_weak_clear_tb.sv`) closes W20 and E3: it starts a table clear in t+2 to t+5 of a block with a weak provider and passes on the 2.1 RTL, and `make weak-clear-gates` runs it on a routed netlist (`make compact-checks` runs it on 3.0's).
 
@@ -41,6 +43,36 @@ The 1.1 views fix H1 to H3: self-contained SDC files that reproduce sign-off's p
 ## Release 1.0
 
 Release 1.0 is commit fbf8d8f. Its clean `make signoff` ended `SIGNOFF PASS vbp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the four-state run, scan shift, clock report, cell report and read-back self-test passing, and `signoff run signoff/vbp.toml --release` on the same build ended with the same line. Every target in its table below was met. The current rules still build its layout unchanged in `build/vbp/` (the same DEF and netlist), and build its views there by the 1.1 view rules (per-corner SDC files only, since no single register serves every corner on that layout). The views as delivered with 1.0 come from a checkout of fbf8d8f.
+
+## Targets of release 3.0
+
+Figures are from run compact-8 (`runs/21_compact.rst`: `signoff run signoff/vbp_compact.toml --record`, `make compact-checks` on `build/vbp_compact`). Figures that rest on the macro's typical-only view are estimates.
+
+| Target | Specification | Measured, 3.0 | Source |
+|---|---|---|---|
+| Bounding box | at most 18,000 um2 | 17,928 um2, 156.60 x 114.48 um (2.1: 21,573 um2) | signoff goals, `scripts/check_floorplan.py` |
+| Notch share of the box | 24 to 27% | 24.41% | `scripts/check_floorplan.py` |
+| Utilization of the L | within 1 point of the plan's 62.2% | 62.19% at the floorplan, 66.49% placed | `scripts/check_floorplan.py`, `scripts/cell_report.py` |
+| Region density, routed | at most 80%, the plan's | west arm 59.3%, channels 51.4%, value strip 76.6%, strip under the notch edge 44.9% | `scripts/check_floorplan.py` |
+| Placed standard cells | at most 26,000 | 15,905, of which 360 spares | `scripts/cell_report.py` |
+| Spare cells | 2 to 3% of the placed cells, every register within 40 um of a cluster | 360 in 20 clusters, 2.26%, 26.9 um | `scripts/check_floorplan.py` |
+| Setup slack, SS, 1.000 ns, 5% OCV, func and shift | at least 0 | +4.3 ps func, +745.8 ps shift (estimate) | signoff slack |
+| Hold slack, SS and FF | at least 0 | +25.1 ps at SS, +9.1 ps at FF (estimate) | signoff slack |
+| Hold slack at FF under the model's constraints | at least the flow's 5 ps | 8.2 ps func and shift | `TIMING views` in `summary.txt` |
+| clk_core skew over flops and the 48 macro clock pins | at most 80 ps | 54.8 ps at SS, 44.8 ps at FF (estimate) | `scripts/clock_report.py` |
+| clk_core insertion delay | at most 350 ps | 306.0 ps at SS, 205.1 ps at FF | `scripts/clock_report.py` |
+| Hold buffers | under 10% of cell area | 5.09% | `scripts/cell_report.py` |
+| SLVT cells | at most 25% | 3.55% | `scripts/cell_report.py` |
+| Static IR drop per rail, 2.22 mW per macro | at most 3% | VDD 1.55%, VSS 1.29% (estimate) | signoff ir |
+| Signals, supply | M1 to M7, straps on M8 and M9 | M2 to M7, M8 and M9 straps over the new outline | signoff routing, `summary.txt` |
+| Bench of 2.1 and its cycle goals | pass; 1,000 predictions and trained blocks per kcycle, fetch to final at most 5, flush to prediction at most 4 | 10 of 10 runs; 1,000, 1,000, 5, 2 | signoff bench and goals |
+| Equivalence with the synthesis, with the 2.1 RTL | proved | 2,169 of 2,169 registers; 2,183 of 2,185 registers, history[0] and [1] on 64 random runs of 20,000 cycles | signoff equiv, rtl |
+| Mutants caught, line and branch coverage | at least 85% and 70% control; 90% | 28 of 30, 20 of 20; 100%, 100% | signoff mutants, coverage |
+| Scan shift at 100 MHz | 12 chains pass | 2,121 stages, spare flops on no chain | `scripts/scan_shift.py` |
+| Clear against a weak provider in t+3 and t+4 | specified result | pass on the 2.1 RTL and on the routed netlist | `make weak-clear-rtl`, `make weak-clear-gates` |
+| DRC, LVS | clean | clean (DRC on 39 of the 192 windows of the smaller die) | signoff drc, lvs |
+| Leakage at TT | reported | macros 3093.6 uW (estimate), standard cells 18.3 uW, of which spares 0.4 uW | `make leakage` |
+| Box area on a die of 64 | reported | 1.147 mm2, 0.233 mm2 less than 2.1 | `scripts/compare_builds.py` |
 
 ## Targets of release 2.1
 
