@@ -325,16 +325,16 @@ The change of release 2.1 leaves a branch to TAGE while TAGE answers if its prov
    * - D1
      - A box goal of 64% utilization within 1 point and a notch of 24 to 27% admits outlines over the box limit (64% with a 26% notch gives 17,800 um2 against 17,700), so the floorplan check could pass an outline that sign-off then fails.
      - high
-     - The box is the target. ``scripts/floorplan.py`` takes the largest box under 18,000 um2 at the width of the macro columns and places the notch corner for a 25% share, and the utilization follows (62.6%). The floorplan check stops on the box and on a notch outside 24 to 27%, and holds the utilization within 1 point of the plan's 62.7%.
-     - ``make compact-check-floorplan`` (box 17,928 um2, notch 24.94%), and sign-off's goal on die_area_um2 (``runs/21_compact.rst``).
+     - The box is the target. ``scripts/floorplan.py`` takes the largest box under 18,000 um2 at the width of the macro columns and places the notch corner for a 24.5% share, and the utilization follows (62.19%). The floorplan check stops on the box and on a notch outside 24 to 27%, and holds the utilization within 1 point of the plan's 62.2%.
+     - ``make compact-check-floorplan`` (box 17,928 um2, notch 24.41%), and sign-off's goal on die_area_um2 (``runs/21_compact.rst``, run compact-8).
    * - D2
      - The macro arrangement of 2.1 loses the fetch pins' column in the smaller box: two stacked pairs per table are about 70 um tall, so the tables' keep-outs cover the north edge, and a 10 um column needs about 18,500 um2.
      - high
-     - Every table stands in the south arm, with the checkpoint and chooser pairs in a column of their own, and the west arm holds logic only. The fetch pins have the whole north edge of the west arm (40 um), and the west pins its free edge above the tables. The arrangement is derived in ``plan.rst`` (Compact outline).
+     - Every table stands in the south arm, with the checkpoint and chooser pairs in a column of their own, and the west arm holds logic only. The fetch pins have the whole north edge of the west arm (36 um), and the west pins its free edge above the tables. The arrangement is derived in ``plan.rst`` (Compact outline).
      - Floorplan and pin placement of ``vbp_compact``: all 64 fetch pins on the north edge, the floorplan check's pin sides (``runs/21_compact.rst``).
    * - D3
      - At about 64% the rows shrink from about 6,300 to 3,700 um2, so the cells of the spare base fill 60% of them and the rows outside the channels near 85%, against a placement density of 0.62.
      - high
-     - The rows are derived per region with the channels apart (``plan.rst``, Compact outline). The arrangement keeps 3,800 um2 of rows, 1,820 of them in the channels, and the floorplan check reports the density of each region against the plan's 80%.
-     - Global placement and global route of ``vbp_compact`` (no overflow) and the floorplan check's density per region (``runs/21_compact.rst``).
+     - The rows are derived per region with the channels apart (``plan.rst``, Compact outline). The arrangement keeps 3,914 um2 of rows, 1,820 of them in the channels, and a value strip of 4.32 um for the value capture and its hold buffers. The floorplan check reports the density of each region against the plan's 80%.
+     - Global placement and global route of ``vbp_compact`` (no overflow) and the floorplan check's density per region, at most 76.6% on the routed run compact-8 (``runs/21_compact.rst``). Run compact-3 failed detailed placement with a 2.16 um value strip.
 
