@@ -37,7 +37,7 @@ Global route had no overflow (209,033 um of wire) and setup +9.0 ps after its re
 Runs compact-2 and compact-3
 ----------------------------
 
-The south arm's sinks were split into the value strip and three pairs of macro columns, each with its own tap, and a register clock gate whose flops lag the mean by more than 10 ps now moves to its region's tap, the existing delay-buffer step then bringing its flops just ahead of the mean. The tree ended at 47.8 ps of skew and 280.2 ps of insertion. The repair after it still failed the value valids by 34.8 ps, behind the same 161 ps hold buffer. The repair reads the constraints before the parasitics, so the port budgets took a register of the value strip that was at the mean without wires and 46 ps after it with them. Its hold check then asked for a delay that sign-off, which times with wires, does not need (a later session with the same cells read +84.5 ps of hold at FF without that buffer).
+The south arm's sinks were split into the value strip and three pairs of macro columns, each with its own tap, and a register clock gate whose flops lag the mean by more than 10 ps now moves to its region's tap, the existing delay-buffer step then bringing its flops just ahead of the mean. The tree ended at 47.8 ps of skew and 280.2 ps of insertion. The repair after it still failed the value valids by 34.8 ps, behind the same 161 ps hold buffer. The repair reads the constraints before the parasitics, so the port budgets took a register of the value strip that was at the mean without wires and 46 ps after it with them. Its hold check then asked for a delay that sign-off, which times with wires, does not need (a later session on the same cells, with the constraints read after the parasitics, read +84.5 ps of hold at FF on that input, of which the buffer gave 64.6 ps).
 
 Run compact-3 read the constraints after the parasitics in the repair after the tree, in global route and in the stage reports (``LATE_CONSTRAINTS``, compact only). The budgets then counted from a register at the mean, the value inputs needed 63 ps of hold delay against flops of the load operands that lagged by 8 ps, and the 2.16 um value strip could not hold the buffers:
 
@@ -109,6 +109,20 @@ The failing path of compact-6 carried two HB4xp67 delay cells in series, one fro
 Timed alone at FF on the routed database before the ECO, the value inputs of the load operands missed hold by at most 2.4 ps under the model's constraints (0.2 ps of slack under sign-off's). The ECO mended each with an HB4xp67, 57 ps at FF but 160 ps at SS. Run compact-7 gave the ECO's hold repair a setup margin of 20 ps. The repair made the same 97 insertions, because at the moment of each insertion the path still had more than 20 ps of setup slack, and it was stopped after the ECO. Run compact-8 keeps that margin and lets the ECO's hold repair take only HB1xp67 and HB2xp67. It inserted 97 HB2xp67, and the routed ECO ended at +4.3 ps of setup at SS and +7.8 ps of hold at FF under the model's constraints, with 194 nets routed again and no router violation.
 
 ``signoff run signoff/vbp_compact.toml --record`` then ended ``SIGNOFF PASS vbp_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, at +4.3 ps of setup at SS and +9.1 ps of hold. ``make compact-checks`` passed: the four-state run, the scan shift of the 12 chains (2,121 stages), the clock report, the cell report, the floorplan check, the read-back and its self-test, the SDC check of each mode and corner and its self-test, and the clear run against a weak provider on the routed netlist. The views have no SDC for every corner, since the best register for every corner is 1.502 ps off sign-off's reference (``SDC func clk_core`` in ``summary.txt``), so the check of that file, which fails on its absence, is not among the compact's checks, as on 1.0.
+
+Clear against a weak provider
+-----------------------------
+
+``tests/directed/vbp_weak_clear_tb.sv`` drives vbp directly at 1.0 ns and 2.5 ns, whose edges repeat every 5 ns, so that a CLEAR written at the same point of that pattern starts after a fixed number of core cycles. It trains block A over the ports until branch 0 has a weak provider (table 2, counter 4, chooser counter 2) and branch 1 a strong one (table 1), measures the clear's first cycle C from the COUNT_TRAINED increase of retired probe blocks around it, and places block A so that C falls in its t+2, t+3, t+4 and t+5, with tage_valid high and low. It checks final_* against the interface's rules for every case and that nothing trains after the clear. ``make weak-clear-rtl`` passed on the 2.1 sources, and ``make weak-clear-gates`` passed on the routed netlists of 2.1 (rebuild ref-2.1) and of 3.0 (run compact-8). On the spare base's netlist, which has 2.0's rule, it failed 27 checks, every one a tage_valid-high lookup with a hit.
+
+Copies of the 2.1 sources with one change each failed it: overriding only without a clear in progress (E3's reading, 8 errors, the t+3 and t+4 blocks), testing the cleared counter in t+3 and t+4 (W3's reading, 8 errors), masking the hits only for a clear in t+1 (4 errors) and leaving COUNT_TRAINED unmasked (4 errors).
+
+Weaknesses of the run, from the interface as written:
+
+- No latency from the CLEAR write to the clear's first cycle is specified, so C is measured through training. A fault that moved the hit mask and the training mask by the same cycle would pass.
+- While TAGE answers, a weak provider gives the same outputs as no provider, so the weak branch's timing shows at final_* only through the strong branch or with tage_valid low.
+- For a clear in t+4 the checkpoint write meets the valid-vector reset in the clear's first cycle, and the interface does not say which wins, so the run checks only that nothing trains.
+- The run is timed for 1.0 ns and would report its cases as misplaced at 1.111 ns.
 
 2.1 against 3.0
 ---------------
