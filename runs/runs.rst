@@ -476,3 +476,13 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 2268
      - 21_compact
+   * - release-d71bcdb (--release, six configurations)
+     - 5
+     - release sign-off of vbp, vbp_eco1, vbp_1000, vbp_1000_spare, vbp_eco2 and vbp_compact, SIGNOFF PASS
+     - +4.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2268
+     - 22_release_3_0

@@ -8,7 +8,9 @@ Baikonur-VBP is a value-correlated branch predictor that sits beside a server co
 
 The pictures of release 2.0 (run grade-2) and release 1.1 (run eco1-dev) are `runs/layout_1000.png` and `runs/layout.png`. All are written by `flow/layout_picture.py` in the GDS step.
 
-Release 2.1 is the current one: the 1.0 GHz grade built again with spare-cell clusters, and one more rule at the ports made on that base by a metal-only ECO. While TAGE answers, a branch whose provider counter is 3 or 4 now takes TAGE's direction. Release 2.1 is signed off: `make signoff` from a clean checkout of its release commit 8eda800 gave SIGNOFF PASS for all five configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base) and `vbp_eco2` (2.1), with the project's own checks passing on every database, and `signoff run --release` passed on all five (`runs/20_release_2_1.rst`). The same run rebuilt 1.0, 1.1 and 2.0 with the DEF and netlist of the 2.0 release run. Nothing is open in `signoff/pending`.
+Release 3.0 is the current one: the logic and ports of 2.1 in the compact outline, with an abstract of its own. `make signoff` from a clean checkout of its release commit d71bcdb gave SIGNOFF PASS for all six configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base), `vbp_eco2` (2.1) and `vbp_compact` (3.0), with the project's own checks passing on every database, and `signoff run --release` passed on all six (`runs/22_release_3_0.rst`). The same run rebuilt 1.0 to 2.1 with the DEF and netlist of a clean build of 2.1's record commit on this machine. Nothing is open in `signoff/pending`.
+
+Release 2.1 is the 1.0 GHz grade built again with spare-cell clusters, and one more rule at the ports made on that base by a metal-only ECO. While TAGE answers, a branch whose provider counter is 3 or 4 now takes TAGE's direction. Release 2.1 is signed off: `make signoff` from a clean checkout of its release commit 8eda800 gave SIGNOFF PASS for all five configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base) and `vbp_eco2` (2.1), with the project's own checks passing on every database, and `signoff run --release` passed on all five (`runs/20_release_2_1.rst`). The same run rebuilt 1.0, 1.1 and 2.0 with the DEF and netlist of the 2.0 release run.
 
 Release 2.0 is the function of release 1.1 with clk_core at 1.000 GHz, the DDR5-8000 memory clock divided by four, laid out anew in the outline, pins and supply straps of 1.0. `make signoff` from a clean checkout of its release commit 4150091 gave SIGNOFF PASS for `vbp`, `vbp_eco1` and `vbp_1000` (`runs/16_release_2_0.rst`).
 
@@ -46,7 +48,7 @@ Release 1.0 is commit fbf8d8f. Its clean `make signoff` ended `SIGNOFF PASS vbp:
 
 ## Targets of release 3.0
 
-Figures are from run compact-8 (`runs/21_compact.rst`: `signoff run signoff/vbp_compact.toml --record`, `make compact-checks` on `build/vbp_compact`). Figures that rest on the macro's typical-only view are estimates.
+Figures are from run compact-8 (`runs/21_compact.rst`: `signoff run signoff/vbp_compact.toml --record`, `make compact-checks` on `build/vbp_compact`). The clean build of the release commit d71bcdb repeated them with the same layout (`runs/22_release_3_0.rst`). Figures that rest on the macro's typical-only view are estimates.
 
 | Target | Specification | Measured, 3.0 | Source |
 |---|---|---|---|
