@@ -20,7 +20,7 @@ Release 1.1 changed one rule at the ports: when TAGE gives no answer for a block
 
 Release 3.0 (`vbp_compact`) is the function, clocks, budgets, memories and ports of 2.1 laid out anew in a smaller L (`make compact`, into `build/vbp_compact/`, configuration `signoff/vbp_compact.toml` with the locked `signoff/vbp_compact.limits.toml`). It is built as RTL from the 2.1 sources, with the spare plan and per-module synthesis of the spare base, and reads `flow/config_compact.mk` on top of their settings, so the five earlier configurations build as before. The outline is derived in `doc/plan.rst` (Compact outline) from `make region-study`, which measures the routed spare base of 2.1 by region and unit: every table stands in the south arm, six macro columns wide with the checkpoint and chooser pairs under the notch corner, a value strip of 4.32 um under them takes the 461 value and flush pins, and the west arm holds only logic, with the fetch pins on its north edge. The box is the largest under 18,000 um2 at that width (17,928 um2), and the notch corner gives the notch 24.4% of it. The floorplan check stops on the box, the notch share and a region over 80% full (review D1 to D3). The clock tree has four regions with their own taps, and the repair stages read the constraints after the parasitics.
 
-Eight runs came before the release (`runs/21_compact.rst`). The first showed the value inputs' hold buffers and the clock tree as the hard parts: a 2.16 um value strip overflowed, region balancing climbed to 359 ps of insertion, and the routed ECO's delay cells left one value input 1.2 ps short at sign-off. Run compact-8, with the routed ECO's hold repair limited to the two smallest delay cells, gave SIGNOFF PASS at +4.3 ps of setup, the value fold into the history being the worst path. The clean build of 2.1's commit on this machine (run ref-2.1) is the reference of the earlier configurations, since the folders of the 2.1 release run were not kept.
+Eight runs came before the release (`runs/21_compact.rst`). They showed the value inputs' hold buffers and the clock tree as the hard parts: a 2.16 um value strip overflowed, region balancing climbed to 359 ps of insertion, and the routed ECO's delay cells left one value input 1.2 ps short at sign-off. Run compact-8, with the routed ECO's hold repair limited to the two smallest delay cells, gave SIGNOFF PASS at +4.3 ps of setup, the value fold into the history being the worst path. The clean build of 2.1's commit on this machine (run ref-2.1) is the reference of the earlier configurations, since the folders of the 2.1 release run were not kept.
 
 The directed run `make weak-clear-rtl` (`tests/directed/vbp_weak_clear_tb.sv`) closes W20 and E3: it starts a table clear in t+2 to t+5 of a block with a weak provider and passes on the 2.1 RTL, and `make weak-clear-gates` runs it on a routed netlist (`make compact-checks` runs it on 3.0's).
 
