@@ -18,6 +18,10 @@ include flow/grade.mk
 include flow/eco2.mk
 include flow/weak_clear.mk
 include flow/compact.mk
+include flow/compact_study.mk
+include flow/small.mk
+include flow/small_bench.mk
+include flow/table_write.mk
 include flow/checks.mk
 
 # FUNCTION

@@ -1,7 +1,7 @@
 Interface
 =========
 
-VBP predicts the conditional branches of one 64-byte fetch block per clk_core cycle and trains on one retired block per cycle. This note fixes what is seen at the ports and in the AHB-Lite registers, cycle by cycle, so that a testbench or a reference model can be written from it alone. It describes release 2.1, and states the rules of releases 1.0, 1.1 and 2.0 beside each rule that changed. Release 2.0 is release 1.1 at 1.0 GHz, and 2.1 changes the 1.0 GHz configuration only. The sizing parameter NUM_TABLES (N below) is 5. Cycle names count clk_core rising edges: an input "presented at t" is sampled at the edge that ends cycle t, and an output "at t+5" is driven by a register during cycle t+5.
+VBP predicts the conditional branches of one 64-byte fetch block per clk_core cycle and trains on one retired block per cycle. This note fixes what is seen at the ports and in the AHB-Lite registers, cycle by cycle, so that a testbench or a reference model can be written from it alone. It describes release 2.1, and states the rules of releases 1.0, 1.1 and 2.0 beside each rule that changed. Release 2.0 is release 1.1 at 1.0 GHz, and 2.1 changes the 1.0 GHz configuration only. The sizing parameter NUM_TABLES (N below) is 5. Release 4.0 sets it to 3, as the section Three-table configuration lists. Cycle names count clk_core rising edges: an input "presented at t" is sampled at the edge that ends cycle t, and an output "at t+5" is driven by a register during cycle t+5.
 
 Clocks and resets
 -----------------
@@ -501,3 +501,56 @@ In 1.1 tage_valid feeds final_override as well as final_taken. Of the 686 ps bet
 Minimum delays are 0. In shift mode the functional ports keep their functional delays against the 10 ns clocks. The reset controller of the core sits across the core like the flush source, so core_rst_n gets the flush budget. The scan budgets give the tester a quarter of the shift period on each side.
 
 Every input is driven by a BUFx4_ASAP7_75t_R, standing for the neighbouring block's port driver, and every output drives 4 fF, a short wire into one gate.
+
+Three-table configuration
+-------------------------
+
+Release 4.0 is release 2.1 with N = 3. Every rule above holds with N = 3 in place of 5, and nothing else changes: the ports, their timing at 1.0 GHz, the prediction rule of 2.1, the checkpoint layout, the clear and the register map. This section lists what the smaller N makes visible.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - N = 5 (2.1)
+     - N = 3 (4.0)
+   * - History lengths L_1 .. L_N
+     - 6, 12, 20, 32, 48
+     - 12, 24, 48
+   * - Table macros (4 per table)
+     - 20
+     - 12
+   * - STATUS[11:8]
+     - 5
+     - 3
+   * - STATUS after configuration (LOADED = 1, PENDING = 0)
+     - 0x0000_0502
+     - 0x0000_0302
+   * - SEED registers
+     - SEED_1 to SEED_5 at 0x10 to 0x20
+     - SEED_1 to SEED_3 at 0x10, 0x14 and 0x18
+   * - Provider codes written to the checkpoint
+     - 0 to 5 and 7
+     - 0 to 3 and 7
+   * - Codes that train (TRAINED counts these)
+     - 0 to 5
+     - 0 to 3
+
+At N = 3 the offsets 0x1C and 0x20, which hold SEED_4 and SEED_5 at N = 5, are unmapped like every other free offset. A read returns 0 with OKAY. A write completes with OKAY and no wait state and changes nothing: the seeds, CTRL and PENDING keep their values and no configuration transfer starts.
+
+.. list-table:: Provider codes at retire, N = 3
+   :header-rows: 1
+
+   * - Code
+     - Meaning at retire
+   * - 0
+     - No table hit. Allocates in table 1 on a misprediction.
+   * - 1, 2
+     - Table 1 or 2 provided. Allocates in table 2 or 3 on a misprediction by the provider.
+   * - 3
+     - Table 3 provided. Never allocates, as no longer table exists.
+   * - 4, 5, 6
+     - Never written. Train nothing.
+   * - 7
+     - Train nothing.
+
+Table 1 hashes 12 bits of history at N = 3 against 6 at N = 5, so it separates the last two value chunks rather than the last one.

@@ -28,6 +28,13 @@ ifeq ($(VBP_COMPACT),1)
 GRADE_SETTINGS += flow/config_compact.mk
 endif
 
+# THREE-TABLE OUTLINE
+# Release 4.0 takes the settings of its own outline on top of the compact outline's.
+VBP_SMALL ?= 0
+ifeq ($(VBP_SMALL),1)
+GRADE_SETTINGS += flow/config_small.mk
+endif
+
 include $(GRADE_SETTINGS)
 
 export THREADS
@@ -87,7 +94,8 @@ synth: $(BUILD_DIR)/1_synth.v
 
 # FLOORPLAN
 FLOORPLAN_VARS = $(LIB_VARS) SITE UTILIZATION NOTCH_CORNER_X BOX_AREA_MAX $(if $(FLOORPLAN_STYLE),FLOORPLAN_STYLE NOTCH_SHARE) MACRO_HALO CHANNEL_ROWS FINAL_STRIP SCAN_STRIP VALUE_STRIP COLUMN_MIN \
-  PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PITCH_TRACKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+  PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PITCH_TRACKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  $(if $(CLOCK_PINS),CLOCK_PINS)
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
 	$(call stamp,$< flow/libraries.tcl scripts/floorplan.py scripts/pins.py,$(FLOORPLAN_VARS))

@@ -10,6 +10,10 @@ build = setting("BUILD_DIR")
 horizontal_layer = setting("PIN_LAYER_HORIZONTAL")
 vertical_layer = setting("PIN_LAYER_VERTICAL")
 pitch_tracks = int(setting("PIN_PITCH_TRACKS"))
+clock_pins = setting("CLOCK_PINS", "high")
+if clock_pins not in ("high", "low"):
+    print(f"PINS ERROR: CLOCK_PINS is {clock_pins}, not high or low")
+    sys.exit(1)
 
 tech = Tech()
 design = Design(tech)
@@ -122,10 +126,12 @@ for name, edge in edges.items():
     ordered = [port for edge_name, pattern in interfaces if edge_name == name
                for port in ports if re.search(pattern, port)]
     # The clock ports take the two highest west pins, just below the retire copy. That is the point of the
-    # edge nearest the clock root, which lies between the two arms.
+    # edge nearest the clock root, which lies between the two arms. Where CLOCK_PINS is low, they take the
+    # two lowest, for an outline whose root lies below the west pins.
     if name == "west":
         entry = [port for port in ("hclk", "clk_core") if port in ordered]
-        ordered = [port for port in ordered if port not in entry] + entry
+        ordered = [port for port in ordered if port not in entry]
+        ordered = entry[::-1] + ordered if clock_pins == "low" else ordered + entry
     count = len(ordered)
     tracks = free_tracks(edge)
     step = pitch_tracks
