@@ -8,7 +8,7 @@ SIGNOFF_COMPACT := signoff run signoff/vbp_compact.toml -j $(THREADS)
 
 .PHONY: all bench bench-eco1 bench-grade bench-eco2 model-test ci signoff
 
-all: views eco1-views grade grade-abstract spare spare-abstract eco2-views compact
+all: views eco1-views grade grade-abstract spare spare-abstract eco2-views compact small
 
 include flow/flow.mk
 include flow/eco.mk
@@ -57,12 +57,18 @@ ci: model-test
 	$(MAKE) compact-detail_place
 	$(SIGNOFF_COMPACT) --early $(COMPACT_DIR)/3_1_global_place.odb --out build/signoff-compact-early
 	$(MAKE) compact-check-floorplan
+	$(MAKE) cases-regen
+	$(MAKE) bench-small
+	$(MAKE) weak-clear-small-rtl table-write-small-rtl small-fold-equiv
+	$(MAKE) small-detail_place
+	$(SIGNOFF_SMALL) --early $(SMALL_DIR)/3_1_global_place.odb --out build/signoff-small-early
+	$(MAKE) small-check-floorplan small-check-floorplan-selftest
 
 # REPORTS
 # Leakage at TT split into macros, standard cells by threshold voltage and spare cells, with the activity of
 # each configuration's sign-off run, so it follows that run. The port table compares the views' models of
 # 2.1 with flat timing of the same views.
-LEAKAGE_BUILDS = vbp_eco1 vbp_1000 vbp_1000_spare vbp_eco2 vbp_compact
+LEAKAGE_BUILDS = vbp_eco1 vbp_1000 vbp_1000_spare vbp_eco2 vbp_compact vbp_small
 
 .PHONY: leakage port-table
 leakage:
@@ -78,10 +84,10 @@ port-table: $(ECO2_DIR)/views.done
 	python3 scripts/port_slack_table.py $(ECO2_DIR) --rst
 
 # SIGN-OFF
-# Release 1.0, the 1.1 ECO, the 1.0 GHz grade, its spare base, the metal-only ECO of 2.1 and the compact
-# derivative of 3.0 are signed off in turn. The own checks run even when the sign-off command fails, and any
+# Release 1.0, the 1.1 ECO, the 1.0 GHz grade, its spare base, the metal-only ECO of 2.1, the compact
+# derivative of 3.0 and the three-table derivative of 4.0 are signed off in turn. The own checks run even when the sign-off command fails, and any
 # failure fails the target.
-signoff: views eco1-views grade grade-abstract spare spare-abstract eco2-views compact
+signoff: views eco1-views grade grade-abstract spare spare-abstract eco2-views compact small
 	@status=0; \
 	$(SIGNOFF) || status=1; $(MAKE) -k checks || status=1; \
 	$(SIGNOFF_ECO1) || status=1; $(MAKE) -k checks-eco1 || status=1; \
@@ -89,4 +95,5 @@ signoff: views eco1-views grade grade-abstract spare spare-abstract eco2-views c
 	$(SIGNOFF_SPARE) || status=1; $(MAKE) -k spare-checks || status=1; \
 	$(SIGNOFF_ECO2) || status=1; $(MAKE) -k eco2-checks || status=1; \
 	$(SIGNOFF_COMPACT) || status=1; $(MAKE) -k compact-checks || status=1; \
+	$(SIGNOFF_SMALL) || status=1; $(MAKE) -k small-checks || status=1; \
 	exit $$status

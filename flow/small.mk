@@ -58,6 +58,23 @@ small-fold-equiv: $(SMALL_SOURCE)/design.json
 	@$(call fold_equiv,$(FOLD_WORK)/folded.sv,$(FOLD_WORK)/folded.log) || { tail -5 $(FOLD_WORK)/folded.log; exit 1; }
 	@grep "proven and\|successfully" $(FOLD_WORK)/folded.log
 
+# FLOORPLAN CHECK SELF-TEST
+# The derivative's database against its own settings with a smaller box limit, a notch share above 24.5%
+# and a region density limit of 70% must fail on the box, the notch and the value strip.
+SMALL_FLOORPLAN_BROKEN = build/checks/selftest/config_small_wrong.mk
+SMALL_FLOORPLAN_SETTINGS = flow/config.mk flow/config_1000.mk flow/config_spare.mk flow/config_compact.mk \
+  flow/config_small.mk $(SMALL_FLOORPLAN_BROKEN)
+SMALL_FLOORPLAN_CHECK = BUILD_DIR=$(SMALL_DIR) FLOW_SETTINGS="$(SMALL_FLOORPLAN_SETTINGS)" \
+  $(OPENROAD_PYTHON) scripts/check_floorplan.py
+
+.PHONY: small-check-floorplan-selftest
+small-check-floorplan-selftest:
+	@mkdir -p $(dir $(SMALL_FLOORPLAN_BROKEN))
+	printf 'export BOX_AREA_MAX = 12900\nexport NOTCH_SHARE_BOUNDS = 24.5 27\nexport REGION_DENSITY_MAX = 0.70\n' \
+	  > $(SMALL_FLOORPLAN_BROKEN)
+	$(call expect_failure,$(SMALL_FLOORPLAN_CHECK),check_floorplan_small,"exceeds 12900" "the notch takes 24.02%" \
+	  "the value strip is 7[0-9].[0-9]% full")
+
 # STAGES
 # make small-STAGE runs one stage of the flow, such as place or global_route, on the derivative.
 small-%: $(SMALL_SOURCE)/design.json FORCE
@@ -67,11 +84,13 @@ small: $(SMALL_SOURCE)/design.json FORCE
 	$(SMALL_MAKE) views
 
 # PATH CLASSES
-# Setup paths by class at SS on the derivative, as compact-compare gives them for 3.0.
+# Setup paths by class at SS on the derivative and on 3.0, with the constraints read after the parasitics
+# as sign-off reads them.
 .PHONY: small-compare small-port-table
 small-compare: $(LIBS_$(CORNER)) $(MACRO_LIB)
 	@mkdir -p $(STUDY_DIR)
-	$(call study,$(SMALL_DIR),$(GRADE),func,300,small_func_$(GRADE))
+	STUDY_LATE_CONSTRAINTS=1 $(call study,$(COMPACT_DIR),$(GRADE),func,300,compact_late_func_$(GRADE))
+	STUDY_LATE_CONSTRAINTS=1 $(call study,$(SMALL_DIR),$(GRADE),func,300,small_func_$(GRADE))
 
 # MODEL AGAINST FLAT
 small-port-table:
@@ -85,5 +104,8 @@ small-checks:
 	$(SMALL_CHECKS) openroad -python -no_init -exit scripts/cell_report.py
 	$(SMALL_MAKE) -o $(SMALL_DIR)/6_final.gds check-floorplan readback-selftest handoff-sdc-check \
 	  handoff-sdc-selftest
+	$(MAKE) weak-clear-small-gates NETLIST=$(SMALL_DIR)/6_final.v
+	$(MAKE) table-write-small-gates NETLIST=$(SMALL_DIR)/6_final.v
+	$(MAKE) small-fold-equiv small-check-floorplan-selftest
 
 endif

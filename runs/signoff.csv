@@ -101,3 +101,20 @@ vbp_eco2,setup_slack_ns,0.040456
 vbp_eco2,synth_cells,12493
 vbp_eco2,timed_endpoints,12206
 vbp_eco2,wire_length_um,148009
+vbp_small,bench_fetch_to_final_cycles,5
+vbp_small,bench_flush_to_prediction_cycles,2
+vbp_small,bench_predictions_per_kcycle,1000
+vbp_small,bench_trained_blocks_per_kcycle,1000
+vbp_small,cell_area_um2,1864.3
+vbp_small,core_area_um2,12485.1
+vbp_small,die_area_um2,12973.9
+vbp_small,excepted_endpoints,752
+vbp_small,exceptions,12
+vbp_small,hold_slack_ns,0.008013
+vbp_small,max_delays_ns,1
+vbp_small,period_ns,1
+vbp_small,power_mw,62.7362
+vbp_small,setup_slack_ns,0.020123
+vbp_small,synth_cells,10068
+vbp_small,timed_endpoints,10062
+vbp_small,wire_length_um,115676

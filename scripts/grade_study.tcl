@@ -6,8 +6,15 @@ foreach lib [concat $::env(STUDY_LIBS) $::env(MACRO_LIB)] {
 }
 read_db $::env(STUDY_DATABASE)
 set ::clock_tree_built 1
-read_sdc $::env([string toupper $mode]_SDC)
-read_spef $::env(STUDY_SPEF)
+# With STUDY_LATE_CONSTRAINTS, the port budgets count from the mean clock arrival with the wires, as in
+# sign-off and in the flow of the compact outlines.
+if {[info exists ::env(STUDY_LATE_CONSTRAINTS)] && $::env(STUDY_LATE_CONSTRAINTS)} {
+  read_spef $::env(STUDY_SPEF)
+  read_sdc $::env([string toupper $mode]_SDC)
+} else {
+  read_sdc $::env([string toupper $mode]_SDC)
+  read_spef $::env(STUDY_SPEF)
+}
 
 # PATHS
 # The worst paths from distinct starts to every setup endpoint below the margin, so that a class whose path

@@ -472,8 +472,9 @@ note("This usage also counts the tracks that the flow's layer adjustment reserve
      "and power straps, also where a gcell at a channel's edge reaches into a macro.")
 
 # TIMING
-# Setup at SS on the final database with the extracted parasitics and the functional constraints, as the
-# flow's reports read them.
+# Setup at SS on the final database with the extracted parasitics and the functional constraints. The
+# constraints come after the parasitics, so that the port budgets count from the mean clock arrival with
+# its wires, as sign-off takes it.
 if compact:
     for name in arguments.libs.split() + [arguments.sdc, arguments.spef]:
         if not Path(name).is_file():
@@ -486,9 +487,9 @@ if compact:
     answer = timer.evalTclString(f"""
       if {{[catch {{
         set ::clock_tree_built 1
-        read_sdc {{{arguments.sdc}}}
         source $::env(PLATFORM_DIR)/setRC.tcl
         read_spef {{{arguments.spef}}}
+        read_sdc {{{arguments.sdc}}}
       }} message]}} {{ return "error $message" }}
       format "%.1f %.1f" [get_property [get_clocks clk_core] period] \\
         [sta::time_sta_ui [sta::worst_slack_cmd max]]""")

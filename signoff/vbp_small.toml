@@ -31,3 +31,10 @@ input_ns = [0.0, 0.500]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.500]
+
+# TABLE 2 COUNTER WRITES
+# The cases at three tables never read back a counter that table 2 wrote, which a directed run does.
+[[extra_bench]]
+top = "vbp_table_write_tb"
+files = ["tb/fakeregfile_128x64.sv", "tests/directed/vbp_table_write_tb.sv"]
+plusargs = ["+test=table_write"]
