@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, a second time later from the same two documents, and the floorplan that replaced the first outline was reviewed once more from the requirements and its section of the plan (R19 to R26). The functional change of release 1.1 was reviewed before its patch from the requirements, the change request and the affected sections of the plan and the interface (E1 to E9). H1 to H3 are faults of the 1.0 hand-off views, fixed in 1.1. D1 to D3 are faults found in the first plan of the compact derivative (release 3.0). Each finding below was shown with a failing case. The table keeps the case, its severity, what was changed (or why nothing was), and the test or run that covers it. Bench runs are the plusargs entries of ``tb/vbp_tb.sv``, and flow reports are in ``runs/``.
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, a second time later from the same two documents, and the floorplan that replaced the first outline was reviewed once more from the requirements and its section of the plan (R19 to R26). The functional change of release 1.1 was reviewed before its patch from the requirements, the change request and the affected sections of the plan and the interface (E1 to E9). H1 to H3 are faults of the 1.0 hand-off views, fixed in 1.1. D1 to D3 are faults found in the first plan of the compact derivative (release 3.0). T1 to T4 are faults found in the first plan of the three-table derivative (release 4.0). Each finding below was shown with a failing case. The table keeps the case, its severity, what was changed (or why nothing was), and the test or run that covers it. Bench runs are the plusargs entries of ``tb/vbp_tb.sv``, and flow reports are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -337,4 +337,23 @@ The change of release 2.1 leaves a branch to TAGE while TAGE answers if its prov
      - high
      - The rows are derived per region with the channels apart (``plan.rst``, Compact outline). The arrangement keeps 3,914 um2 of rows, 1,820 of them in the channels, and a value strip of 4.32 um for the value capture and its hold buffers. The floorplan check reports the density of each region against the plan's 80%.
      - Global placement and global route of ``vbp_compact`` (no overflow) and the floorplan check's density per region, at most 76.6% on the routed run compact-8 (``runs/21_compact.rst``). Run compact-3 failed detailed placement with a 2.16 um value strip.
-
+   * - T1
+     - The model and the generator fix N = 5 as a module constant and write into the locked case folder. A step record is 2 + N + 10 words, so data made at N = 5 and read by a bench at N = 3 misread every step after the first, and the directed clear run's bench checks STATUS for N = 5.
+     - high
+     - make copies the bench, the model, the generator and the directed bench into the derivative's source copy and changes only their NUM_TABLES line (``scripts/table_count.py``, which prints each changed line). The data at N = 3 are made by the copy's generator into ``tests/cases_small`` (``make small-cases``), and the derivative's bench reads them by +cases.
+     - ``make cases-regen`` regenerates ``tests/cases``, the 1.1 and 2.1 data and ``tests/cases_small`` byte for byte, and fails on a changed or missing file. The bench at N = 3 passes on the derivative's RTL (``make bench-small``, 10 runs) and in sign-off, and the clear run and the table-2 write run pass at N = 3 on its RTL and routed netlist (``make small-checks``, ``runs/23_small.rst``).
+   * - T2
+     - The box was first derived with 3.0's 4.32 um value strip. On a 104 um south edge that strip has 448 um\ :sup:`2` of rows for 3.0's 511 um\ :sup:`2` of value-strip cells (114%).
+     - medium
+     - The value strip has 6.48 um of rows, the first macro row moves to 8.64 um and the notch's horizontal edge to 80.46 um. The box is 105.84 x 122.58 um (12,974 um\ :sup:`2`) with a notch 42.12 um tall and the notch corner at x = 31.86 um for a 24.02% share (``plan.rst``, Three-table outline).
+     - ``make small-check-floorplan`` (box 12,974 um\ :sup:`2`, notch 24.02%, value strip 74.4% on the routed run small-1) with its self-test (``make small-check-floorplan-selftest``), and sign-off's goal on die_area_um2.
+   * - T3
+     - With the clock regions of 3.0 the root falls over the chooser pair near the notch corner, and the notch edges abut TAGE and carry the tage and final pins, so clock pins at the root would stand on an edge that the core cannot reach.
+     - medium
+     - The clock ports take the two lowest west pins (``CLOCK_PINS = low``), the nearest point of an edge open to the core: clk_core at y = 81.90 um, 56.7 um along the axes from the root at (35.0, 59.1), against 117.2 um in 3.0.
+     - The own clock report on run small-1: insertion 268.4 ps at SS (306.0 ps in 3.0), skew 51.0 ps, with the trunk length in the cost table of ``runs/23_small.rst``.
+   * - T4
+     - The region study is fixed to the spare base and 2.1's regions. On 3.0 it reports the west arm as the fetch column, cuts the value strip in three and measures no step for the value fold, so the two figures the plan needs first come out split or missing.
+     - medium
+     - ``scripts/region_study.py --regions compact`` measures 3.0 by the floorplan check's regions, with cells by unit, routing demand, the hold buffers of the value inputs and the value fold's steps (``make compact-region-study``). Without the option its output on 2.1 is unchanged.
+     - The plan's table of 3.0's regions, units and steps (``plan.rst``, Three-table outline), from the 3.0 release build. The study fails on a missing database.

@@ -3,7 +3,142 @@ Integration
 
 VBP reaches core assembly as one flat hard block, ``vbp``, in ASAP7. Its outline is an L that wraps the north-east notch where TAGE sits, and it holds 24 fakeregfile_128x64 macros. Signals use M1 to M7, and the supply comes in on M8 and M9. Its ports and registers are specified in the interface specification (``interface.rst``) and its structure in the plan (``plan.rst``). These notes give what the core needs to place, connect, clock and time the block.
 
-The block comes in two speed grades with one abstract: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0 and 2.1). Release 3.0 is 2.1 in a smaller outline with an abstract of its own, described first below. Release 2.1 is the 1.0 GHz grade with spare cells and one more rule at the ports, described below. Release 1.1 changed one rule at the ports: when tage_valid is low in t+4, every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken (``interface.rst``, Prediction). tage_valid may therefore be low in t+4 of a block in 1.1. Nothing else changes at the ports. The change was made as an ECO on the routed 1.0 layout (``runs/12_eco_1_1.rst``): 39 cells added, 16 removed, no cell moved, pins, outline and clock tree unchanged, and the abstract is the same file as 1.0's. The 1.1 views also fix three faults of the 1.0 views (H1 to H3 in ``design_review.rst``), described below.
+The block comes in two speed grades with one abstract: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0 and 2.1). Release 4.0 is 2.1 with three tables in place of five, in a smaller outline with an abstract of its own, described first below, and release 3.0 is 2.1 in the compact outline with an abstract of its own. Release 2.1 is the 1.0 GHz grade with spare cells and one more rule at the ports, described below. Release 1.1 changed one rule at the ports: when tage_valid is low in t+4, every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken (``interface.rst``, Prediction). tage_valid may therefore be low in t+4 of a block in 1.1. Nothing else changes at the ports. The change was made as an ECO on the routed 1.0 layout (``runs/12_eco_1_1.rst``): 39 cells added, 16 removed, no cell moved, pins, outline and clock tree unchanged, and the abstract is the same file as 1.0's. The 1.1 views also fix three faults of the 1.0 views (H1 to H3 in ``design_review.rst``), described below.
+
+Release 4.0
+-----------
+
+Release 4.0 (``vbp_small``) is the function, clocks, budgets and ports of release 2.1 with NUM_TABLES = 3 (``interface.rst``, Three-table configuration), for a smaller core. It has 16 fakeregfile_128x64 macros: three tables of four banks, the chooser pair and the two checkpoint copies. The register map is that of 2.1 at N = 3: STATUS reads N = 3, SEED_1 to SEED_3 sit at 0x10 to 0x18, and 0x1C and 0x20 are unmapped (reads return 0, writes are ignored, both with OKAY). It does not drop into the place of 3.0 or the earlier releases: the outline, the notch, the pin positions and the clock entry change, and it has a ``vbp.lef`` of its own. ``make small`` writes its views into ``build/vbp_small/views/``, with the same files as 3.0's, read back in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 3.0
+     - 4.0
+   * - Box
+     - 156.60 x 114.48 um, 17,928 um\ :sup:`2`
+     - 105.84 x 122.58 um, 12,974 um\ :sup:`2`
+   * - Notch corner and notch for TAGE
+     - (35.64, 78.30), 120.96 x 36.18 um, 24.4% of the box
+     - (31.86, 80.46), 73.98 x 42.12 um, 24.0% of the box
+   * - Area of the L
+     - 13,551 um\ :sup:`2`
+     - 9,858 um\ :sup:`2`
+   * - West edge (M4): ahb_*, core_rst_n, hresetn, retire_* and the clock pins
+     - y = 76.76 to 113.48 um, five tracks apart, the clock pins at the top
+     - y = 81.90 to 118.62 um, five tracks apart, the clock pins at the foot
+   * - North edge (M5): fetch_*
+     - x = 3.23 to 33.47 um, ten tracks apart
+     - x = 2.89 to 30.11 um, nine tracks apart
+   * - Notch's vertical edge (M4): tage_*, packed against the corner
+     - y = 78.83 to 79.12 um at x = 35.64
+     - y = 80.99 to 81.28 um at x = 31.86
+   * - Notch's horizontal edge (M5): final_*, packed against the corner
+     - x = 36.16 to 38.03 um at y = 78.30
+     - x = 32.36 to 34.24 um at y = 80.46
+   * - South edge (M5): value_*, flush_*
+     - x = 1.02 to 155.58 um, seven tracks apart
+     - x = 8.80 to 97.12 um, four tracks apart
+   * - East edge of the south arm (M4): scan_en, test_mode, scan_in, scan_out
+     - y = 2.56 to 75.76 um
+     - y = 2.46 to 78.06 um
+
+Every port keeps its layer, its edge and its order along the edge, except that the clock entry pins are the two lowest west pins, clk_core at y = 81.90 um and hclk at y = 82.14 um, where 3.0 has them at the top. The clock root lies over the chooser pair at (35.0, 59.1), near the notch corner, whose edges abut TAGE, and the foot of the west pins is the nearest point of an edge that the core can reach (``plan.rst``, Three-table outline). The core must bring clk_core and hclk to that point. The supply comes in on the same M8 and M9 straps (1.6 um wide, 21.6 um pitch, VSS from 2.28 um and VDD from 4.68 um) drawn over the new outline: six VDD and six VSS straps on M8, five of each on M9. The SDC files are those of 2.1, with the same periods and budgets. The chains hold 1,895 flops: 146 in chains 0 to 5 and 7 to 9, 151 in chain 6, 143 in chain 10 and 287 in chain 11. The 18 spare flops are clocked from clk_core and lie on no chain.
+
+The clock figures of 4.0 at SS and FF (``summary.txt`` and ``make small-checks`` of run small-1) are in the table below. The trunk from the clock pin to the root is 56.7 um, against 117.2 um in 3.0, and insertion is 37.6 ps lower at SS. As on 1.0 and 3.0, no register follows sign-off's reference register within 1 ps at all three corners (1.429 ps at best), so the views have the SDC of each mode and corner and no file that serves every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core
+     - 3.0 (run compact-8)
+     - 4.0 (run small-1)
+   * - Insertion at SS, FF
+     - 306.0, 205.1 ps
+     - 268.4, 168.1 ps
+   * - Skew over flops and macro clock pins at SS, FF (estimate)
+     - 54.8, 44.8 ps
+     - 51.0, 41.9 ps
+   * - Hold at FF under the model's constraints
+     - 8.2 ps
+     - 7.7 ps
+   * - Worst setup at SS under the model's constraints
+     - 4.3 ps, the value fold into the history
+     - 27.8 ps
+
+The model against flat timing of the same views (``make small-port-table``, run small-1, func mode, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup slack at SS, model
+     - Setup slack at SS, flat with OCV
+     - Hold slack at FF, model
+     - Hold slack at FF, flat with OCV
+   * - ``tage_*``
+     - 282.8
+     - 237.6
+     - 41.9
+     - 20.3
+   * - ``final_*``
+     - 381.1
+     - 387.8
+     - 53.8
+     - 40.4
+   * - ``fetch_*``
+     - 378.7
+     - 339.9
+     - 35.3
+     - 13.6
+   * - ``retire_*``
+     - 299.6
+     - 261.7
+     - 32.7
+     - 12.5
+   * - ``value_*``
+     - 59.4
+     - 27.8
+     - 30.5
+     - 7.7
+   * - ``flush_*``
+     - 210.9
+     - 172.3
+     - 46.9
+     - 25.7
+   * - ``core_rst_n``
+     - 77.7
+     - 31.9
+     - 35.0
+     - 13.6
+   * - ``hresetn``
+     - 846.1
+     - 801.0
+     - 62.0
+     - 48.8
+   * - ahb_* inputs
+     - 1022.1
+     - 985.4
+     - 24.6
+     - 13.1
+   * - ahb_* outputs
+     - 1287.8
+     - 1294.1
+     - 52.2
+     - 40.9
+   * - scan_in 0 to 10
+     - 282.7
+     - 244.5
+     - 29.8
+     - 10.0
+   * - scan_out 0 to 10
+     - 183.9
+     - 188.2
+     - 68.1
+     - 55.5
+
+OCV costs up to 45.8 ps of setup at SS (core_rst_n) and up to 22.8 ps of hold at FF (value_*) in the flat block. The value_* inputs keep 27.8 ps of setup and 7.7 ps of hold with OCV.
 
 Release 3.0
 -----------
@@ -551,7 +686,37 @@ Power
 
 The supply pins are the M8 and M9 straps of the block's mesh (``flow/pdn.tcl``): 1.6 um wide, VDD and VSS 0.8 um apart, at the 21.6 um pitch of ``MESH_PITCH``, horizontal on M8 and vertical on M9, clipped to the L, seven of each supply on each layer. The core's M8 and M9 straps must land on them at the same pitch and at the offsets in the table above, counted from the block's origin. Over the notch the block has no strap.
 
-The block's static IR-drop limit is 3% per rail, counted from its M9 pins at the typical corner, with 2 mW for each macro (48 mW for 24) added to the logic. The sign-off of 1.1 (run eco1-dev) gave 1.16% on VDD and 1.29% on VSS, as for 1.0 (check ``ir`` in ``report.json``). These are estimates, because the macro power is assumed. The core's drop up to the M9 pins adds to the block's, so the core's own budget must cover it.
+The block's static IR-drop limit is 3% per rail, counted from its M9 pins at the typical corner, with each macro's power added to the logic. The macro power is assumed (2 mW at 900 MHz, 2.22 mW at 1.0 GHz), so these figures are estimates. The core's drop up to the M9 pins adds to the block's, so the core's own budget must cover it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Macros, power each
+     - IR drop VDD, VSS
+     - Run
+   * - 1.0, 1.1
+     - 24, 2 mW
+     - 1.16%, 1.29%
+     - the release run of 3.0 (``runs/22_release_3_0.rst``)
+   * - 2.0
+     - 24, 2.22 mW
+     - 1.30%, 1.45%
+     - the release run of 3.0
+   * - 2.1 (and its spare base)
+     - 24, 2.22 mW
+     - 1.37%, 1.23%
+     - the release run of 3.0
+   * - 3.0
+     - 24, 2.22 mW
+     - 1.55%, 1.29%
+     - the release run of 3.0
+   * - 4.0
+     - 16, 2.22 mW
+     - 1.74%, 1.42%
+     - run small-1 (``runs/23_small.rst``)
+
+The figures come from the check ``ir`` in each sign-off run's ``report.json``. In 4.0 the worst drop of both rails lies at the retire checkpoint copy.
 
 Scan
 ----

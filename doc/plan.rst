@@ -504,6 +504,130 @@ Spare cells follow the plan of the spare base with a 6 x 4 grid over the core bo
 
 Synthesis keeps the per-module mapping of the spare base, at a cost of 1,829 cells and 192 um\ :sup:`2` in the base (``runs/18_spare_base.rst``). Keeping hierarchy only where an equivalence needs it would first need a list of the modules that a later change may touch, and the history's value fold, which broke the proof of 2.1's first ECO attempt, sits in ``vbp_history`` with the capture registers, so most of that cost would stay.
 
+Three-table outline (release 4.0)
+---------------------------------
+
+Release 4.0 (``vbp_small``) is the logic of 2.1 with NUM_TABLES = 3, for a smaller core: 16 macros (three tables of four banks, the chooser pair and the two checkpoint copies) in the same L around TAGE. The box must be at most 13,000 um\ :sup:`2` (the specification's goal, 27% less than 3.0) and the notch 24 to 27% of it. Edges, pin order, clocks, budgets and the 1.0 GHz grade are those of 3.0. ``make small`` builds it into ``build/vbp_small`` from a copy of the 2.1 sources in which ``scripts/table_count.py`` sets the NUM_TABLES line of the package, the bench, the model and the directed clear run's bench to 3, with the settings of the grade, the spare base and the compact outline and, on top, ``flow/config_small.mk``.
+
+What 3.0 uses
+~~~~~~~~~~~~~
+
+``make compact-region-study`` measures the routed 3.0 database by the regions of the floorplan check (``scripts/region_study.py --regions compact``). Each cell goes to the unit whose registers its output cone reaches, routing demand comes from the global-route guides, and each pipeline step is timed at SS with the extracted parasitics and the constraints read after them, as sign-off reads them. The figures below are from the 3.0 release build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region of 3.0
+     - Rows
+     - Cells placed
+     - Density
+     - Router's usage, worst layer
+   * - West arm
+     - 1,258 um\ :sup:`2`
+     - 718.3 um\ :sup:`2`
+     - 57%
+     - M2 75%
+   * - Strip under the notch edge
+     - 162 um\ :sup:`2`
+     - 93.8 um\ :sup:`2`
+     - 58%
+     - M2 85%
+   * - Value strip under the tables
+     - 667 um\ :sup:`2`
+     - 510.8 um\ :sup:`2`
+     - 77%
+     - M2 86%
+   * - Twelve channels
+     - 1,827 um\ :sup:`2`
+     - 945.1 um\ :sup:`2`
+     - 52%, pairs 44 to 57%
+     - M3 76%
+   * - Whole L
+     - 3,914 um\ :sup:`2`
+     - 2,268.1 um\ :sup:`2`
+     - 58%
+     - M2 70%
+
+The west arm holds 550.8 um\ :sup:`2` of unit logic: the crossings (176.1), the checkpoint logic (142.7), the counters (86.3), the AHB-Lite slave (77.0) and training (68.6), the rest being clock, hold, repair and port buffers. Only the seed registers of the crossings and the AHB-Lite slave and part of training scale with N, so fewer tables hardly shrink it. The value strip holds 510.8 um\ :sup:`2` in 3,265 cells: the history's capture and fold (297.8), hold buffers (68.4) and port and clock buffers. The value inputs carry 580 hold buffers (56.5 um\ :sup:`2`) on 452 of their 453 ports, 529 of them in the strip. In all, 3.0 has 1,139 hold buffers, 1,000 from the repair after the tree and the rest from the routed ECO (the 1,082 of the compact records belong to run compact-3).
+
+The longest steps of 3.0 run along the row of columns: the fetch capture to table 5's read address (226.9 um), the history register to table 5's read address (185.7 um), and the training update to table 5's write data (170.6 um). The value fold is the worst class. Its valid bits reach the history register over up to 138.6 um at +4.3 ps, the design's worst slack, and the operand registers over up to 141.2 um at +128.2 ps. Each of the five valid bits masks 64 operand bits before the fold, so it fans out to 64 gates spread along the strip, and seven XNOR levels follow.
+
+Arrangement
+~~~~~~~~~~~
+
+We keep 3.0's arrangement with four macro columns: table 1 at the west edge, the checkpoint pair under the chooser pair, then tables 2 and 3. Fewer tables shorten the row of columns from six to four and leave the west arm's logic nearly as it is, so the west arm must keep about 3.0's rows. We also looked at three table columns in the south arm with the checkpoint and chooser column in the west arm. The box is then 80.46 um wide and 161.46 um tall, and a 24% notch leaves about 1,440 um\ :sup:`2` of west arm beside the macro column, 7% more than the arrangement below, in a strip about 14 um wide. It would also put the chooser and checkpoint pairs, which every table's hits and the training reach, across the arm corner from the tables, and 461 value pins on an edge 78 um long. We did not take it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - W
+     - the core margin and a halo, four columns of 23.22 um with 2.16 um between them, a halo, the 2.16 um scan strip and the core margin, on the 0.54 um grid
+     - 105.84 um
+   * - Value strip
+     - 3.0's 510.8 um\ :sup:`2` of value-strip cells on a south edge of 103.68 um between the core margins need 6.16 um of rows at 80%. The next macro grid point puts 6.48 um of rows there (671.8 um\ :sup:`2`)
+     - 6.48 um
+   * - H\ :sub:`y`
+     - the core margin, the value strip and a halo to the first macro grid point (8.64 um), two stacked pairs of 68.58 um, a halo and the ``final_`` strip, on the grid
+     - 80.46 um
+   * - H
+     - the largest height on the grid that keeps W x H under 13,000 um\ :sup:`2`
+     - 122.58 um
+   * - W\ :sub:`x`
+     - the notch corner that gives the notch its least share, 24.05% rounded up to the grid, so that the west arm is as wide as the bounds allow
+     - 31.86 um
+   * - Box and notch
+     -
+     - 12,974 um\ :sup:`2` (27.6% less than 3.0), notch 42.12 um tall, 24.02% of the box
+   * - L and utilization
+     - 1,386.8 um\ :sup:`2` of synthesized cells and 4,494.3 um\ :sup:`2` of macros
+     - 9,857.8 um\ :sup:`2`, 59.66%
+
+The box is the target and the utilization follows, as in 3.0. ``flow/config_small.mk`` states 60%, and the floorplan check stops on a box over 13,000 um\ :sup:`2`, on a notch outside 24 to 27%, on a utilization more than 1 point from the plan and on a region over 80%.
+
+Regions and rows
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows
+     - Planned from 3.0
+   * - West arm, 31.86 x 42.12 um above the tables
+     - 1,293 um\ :sup:`2`
+     - 3.0's 718.3 um\ :sup:`2` would fill 56%, and N = 3 removes two seeds from the crossings and the AHB-Lite slave and two tables from training
+   * - Eight channels
+     - 1,218 um\ :sup:`2`
+     - 3.0's channels held 79 um\ :sup:`2` a table channel, about 630 um\ :sup:`2` for eight (52%)
+   * - Value strip under the tables
+     - 672 um\ :sup:`2`
+     - 3.0's 510.8 um\ :sup:`2` would fill 76%, less about 290 of the 320 mask gates, which the fold change below removes
+   * - Strip under the notch's horizontal edge
+     - 98 um\ :sup:`2`
+     - final_* port buffers and spill from the channels
+   * - Whole L
+     - 3,281 um\ :sup:`2`
+     - the synthesized 1,386.8 um\ :sup:`2` fill 42%, about 57% with the tree, repair and hold buffers in the proportions of 3.0
+
+The rows are counted as in the study of 3.0, which gives the foot of the full-width rows west of the notch corner to the west arm (the floorplan check gives them to the strip under the notch edge). The west arm keeps 103% of 3.0's rows for about the same logic, which is the margin of this box. Global placement keeps the density of 0.62 and the padding of 2.1 and 3.0.
+
+Pins, value strip and clock root
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep 1.0's order on each edge. The 461 value and flush pins spread over the south edge on M5, four tracks (0.192 um) apart from x = 8.80 to 97.12 um, beside the value strip, against seven tracks in 3.0. The west pins sit on M4 five tracks apart from y = 81.90 to 118.62 um, and the fetch pins on M5 nine tracks apart along the north edge of the west arm.
+
+The clk_core sinks split into three regions: the west arm and two pairs of macro columns split at x = 51.84 um, each with the value strip below it. The taps come at the centres of their flops and macro clock gates, (15.9, 101.0), (26.8, 41.7) and (78.2, 41.3), and the root at the point of least Manhattan distance to the farthest tap, (35.0, 59.1), over the chooser pair. It lies 21.4 um below the notch's horizontal edge, close to the notch corner, and those edges abut TAGE and carry the final and tage pins, so they cannot take a clock. The nearest open point is the foot of the west pins, so the clock ports take the two lowest west pins (``CLOCK_PINS = low``), clk_core at y = 81.90 um, and the trunk from the port to the root is 56.7 um, against 117.2 um in 3.0. The tree, the register gate moves and the region balance are those of 3.0.
+
+Spare cells follow the plan of the spare base with a 4 x 5 grid over the core box: 18 clusters of 18 cells (324 cells, 2.9% of the placed cells at the resize of run small-1, every register within 38.3 um of a cluster). The core grid is that of 3.0 drawn over the new outline.
+
+Value fold
+~~~~~~~~~~
+
+The fold's valid bits were the worst class of 3.0, and the placed 4.0 netlist of 2.1's RTL showed the same structure: a valid bit through a buffer with a fan-out of 63, the mask gate and seven XNOR levels to the history register (+125.8 ps at placement with ideal clocks, against +122.5 ps for 3.0 at the same stage, ``runs/23_small.rst``). ``eco/06_value_fold.patch`` masks each operand's folded six bits by its valid bit instead of its 64 bits. The fold is an XOR, so the two are equal, which ``make small-fold-equiv`` proves by Yosys's equivalence passes against the history unit of 2.1. Each valid bit then drives six gates, three XOR levels from the history register. The patch goes into the 4.0 copy only.
+
 RTL freeze
 ----------
 

@@ -486,3 +486,33 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 2268
      - 22_release_3_0
+   * - small-floorplan-1
+     - 3
+     - floorplan (failed): 59.91% of the L against a first plan of 62%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 23_small
+   * - small-place-1
+     - 3
+     - detailed placement of 2.1's RTL at N = 3, fold class +125.8 ps with ideal clocks, stopped for the fold patch
+     - +18.8
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 23_small
+   * - small-1
+     - 3
+     - sign-off of vbp_small, SIGNOFF PASS
+     - +20.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1864
+     - 23_small
