@@ -1,6 +1,8 @@
 # Baikonur-VBP
 
-Baikonur-VBP is a value-correlated branch predictor that sits beside a server core's TAGE predictor. Every clk_core cycle it looks up one 64-byte fetch block with up to two conditional branches in five tagged tables, indexed by hashes of the block address and a 48-bit history of load and compare values, and a chooser takes its direction or TAGE's at the override stage. Every cycle it trains on one retired block. It comes in two speed grades: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0, 2.1 and 3.0). It is one flat ASAP7 block, `vbp`, with 24 fakeregfile_128x64 two-port macros in an L-shaped outline around TAGE, and an AHB-Lite port on a 400 MHz hclk for its enable, hash seeds, table clear and event counters. Releases 1.0 to 2.1 share one outline, 147.42 x 146.34 um with the notch corner at (68.04, 73.98) um. Release 3.0 is 2.1 in a compact outline of 156.60 x 114.48 um with the notch corner at (35.64, 78.30) um, 16.9% smaller, for a die with 64 of them.
+Baikonur-VBP is a value-correlated branch predictor that sits beside a server core's TAGE predictor. Every clk_core cycle it looks up one 64-byte fetch block with up to two conditional branches in five tagged tables (three in release 4.0), indexed by hashes of the block address and a 48-bit history of load and compare values, and a chooser takes its direction or TAGE's at the override stage. Every cycle it trains on one retired block. It comes in two speed grades: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0, 2.1, 3.0 and 4.0). It is one flat ASAP7 block, `vbp`, with 24 fakeregfile_128x64 two-port macros (16 in release 4.0) in an L-shaped outline around TAGE, and an AHB-Lite port on a 400 MHz hclk for its enable, hash seeds, table clear and event counters. Releases 1.0 to 2.1 share one outline, 147.42 x 146.34 um with the notch corner at (68.04, 73.98) um. Release 3.0 is 2.1 in a compact outline of 156.60 x 114.48 um with the notch corner at (35.64, 78.30) um, 16.9% smaller, for a die with 64 of them. Release 4.0 is 2.1 with three tables in place of five, for a smaller core, in an outline of 105.84 x 122.58 um with the notch corner at (31.86, 80.46) um, 27.6% smaller than 3.0.
+
+![Routed layout of release 4.0 (run small-1): the three-table L with the notch for TAGE, the four macro columns labelled by table and bank, the value strip under them, the west arm of logic, the standard cells coloured by the unit of the registers they feed, the clock tree and hold buffers in their own colours, and the 18 spare-cell clusters in green; wires, taps and fill are not drawn](runs/layout_small.png)
 
 ![Routed layout of release 3.0 (run compact-8): the compact L with the notch for TAGE, the six macro columns labelled by table and bank, the value strip under them, the west arm of logic, the standard cells coloured by the unit of the registers they feed, the clock tree and hold buffers in their own colours, and the 20 spare-cell clusters in green; wires, taps and fill are not drawn](runs/layout_compact.png)
 
@@ -8,13 +10,23 @@ Baikonur-VBP is a value-correlated branch predictor that sits beside a server co
 
 The pictures of release 2.0 (run grade-2) and release 1.1 (run eco1-dev) are `runs/layout_1000.png` and `runs/layout.png`. All are written by `flow/layout_picture.py` in the GDS step.
 
-Release 3.0 is the current one: the logic and ports of 2.1 in the compact outline, with an abstract of its own. `make signoff` from a clean checkout of its release commit d71bcdb gave SIGNOFF PASS for all six configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base), `vbp_eco2` (2.1) and `vbp_compact` (3.0), with the project's own checks passing on every database, and `signoff run --release` passed on all six (`runs/22_release_3_0.rst`). The same run rebuilt 1.0 to 2.1 with the DEF and netlist of a clean build of 2.1's record commit on this machine. Nothing is open in `signoff/pending`.
+Release 4.0 is the current one: the logic and ports of 2.1 at three tables in the smallest outline, with an abstract of its own. Run small-1 gave SIGNOFF PASS for `vbp_small` with every own check passing (`runs/23_small.rst`), and the release record is `runs/24_release_4_0.rst`.
+
+Release 3.0 is the logic and ports of 2.1 in the compact outline, with an abstract of its own. `make signoff` from a clean checkout of its release commit d71bcdb gave SIGNOFF PASS for all six configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base), `vbp_eco2` (2.1) and `vbp_compact` (3.0), with the project's own checks passing on every database, and `signoff run --release` passed on all six (`runs/22_release_3_0.rst`). The same run rebuilt 1.0 to 2.1 with the DEF and netlist of a clean build of 2.1's record commit on this machine. Nothing is open in `signoff/pending`.
 
 Release 2.1 is the 1.0 GHz grade built again with spare-cell clusters, and one more rule at the ports made on that base by a metal-only ECO. While TAGE answers, a branch whose provider counter is 3 or 4 now takes TAGE's direction. Release 2.1 is signed off: `make signoff` from a clean checkout of its release commit 8eda800 gave SIGNOFF PASS for all five configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base) and `vbp_eco2` (2.1), with the project's own checks passing on every database, and `signoff run --release` passed on all five (`runs/20_release_2_1.rst`). The same run rebuilt 1.0, 1.1 and 2.0 with the DEF and netlist of the 2.0 release run.
 
 Release 2.0 is the function of release 1.1 with clk_core at 1.000 GHz, the DDR5-8000 memory clock divided by four, laid out anew in the outline, pins and supply straps of 1.0. `make signoff` from a clean checkout of its release commit 4150091 gave SIGNOFF PASS for `vbp`, `vbp_eco1` and `vbp_1000` (`runs/16_release_2_0.rst`).
 
 Release 1.1 changed one rule at the ports: when TAGE gives no answer for a block (tage_valid low in t+4), every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken. It was made as an ECO on the signed-off 1.0 layout, and its hand-off views fix three faults of 1.0's. `make signoff` from a clean checkout of its release commit d420e3f gave SIGNOFF PASS for `vbp` (1.0) and `vbp_eco1` (1.1), and `signoff run --release` passed on both (`runs/13_release_1_1.rst`).
+
+## Release 4.0
+
+Release 4.0 (`vbp_small`) is the function, clocks, budgets and ports of 2.1 with NUM_TABLES = 3: 16 macros, three tables of four banks with history lengths of 12, 24 and 48 bits, the chooser pair and the two checkpoint copies (`make small`, into `build/vbp_small/`, configuration `signoff/vbp_small.toml` with the locked `signoff/vbp_small.limits.toml`). make builds it from a copy of the 2.1 sources in which `scripts/table_count.py` changes only the NUM_TABLES line of the package, the bench, the model and the directed clear run's bench, so the released sources and the six earlier configurations build as before. The bench data at N = 3 are made by the copy's generator into `tests/cases_small` (`make small-cases`), and `make cases-regen` shows that they and the locked `tests/cases` regenerate byte for byte (review T1). The interface specification states the derivative as a configuration of the same rules (`doc/interface.rst`, Three-table configuration).
+
+The outline is derived in `doc/plan.rst` (Three-table outline) from `make compact-region-study`, which measures the routed 3.0 database by its own regions (review T4). It keeps 3.0's arrangement with four macro columns in the south arm and a west arm of logic only. The value strip is 6.48 um deep for 3.0's 511 um2 of value-strip cells on the shorter edge (review T2), and the box is the largest under 13,000 um2 at that width (12,974 um2), with the notch corner at its least share (24.02%). The clock ports take the foot of the west pins, the nearest open point to the clock root over the chooser pair, so the trunk is 56.7 um against 117.2 um in 3.0 (review T3). The value fold masks each operand after its fold (`eco/06_value_fold.patch`, proved equal to 2.1's by `make small-fold-equiv`), which removes 3.0's worst class.
+
+One run reached sign-off (`runs/23_small.rst`). A first placement of 2.1's RTL showed the value fold's structure of 3.0 and was stopped for the patch, and run small-1 gave SIGNOFF PASS at +20.1 ps of setup and +8.0 ps of hold. The bench at N = 3 leaves one mutant of table 2's counter writes alive, which the directed run `make table-write-small-rtl` catches. At three tables the predictor gains little on the workload: 325.4 mispredictions per 1,000 conditional branches against TAGE's 326.9, where 2.1 gives 245.0.
 
 ## Release 3.0
 
@@ -45,6 +57,38 @@ The 1.1 views fix H1 to H3: self-contained SDC files that reproduce sign-off's p
 ## Release 1.0
 
 Release 1.0 is commit fbf8d8f. Its clean `make signoff` ended `SIGNOFF PASS vbp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the four-state run, scan shift, clock report, cell report and read-back self-test passing, and `signoff run signoff/vbp.toml --release` on the same build ended with the same line. Every target in its table below was met. The current rules still build its layout unchanged in `build/vbp/` (the same DEF and netlist), and build its views there by the 1.1 view rules (per-corner SDC files only, since no single register serves every corner on that layout). The views as delivered with 1.0 come from a checkout of fbf8d8f.
+
+## Targets of release 4.0
+
+Figures are from run small-1 (`runs/23_small.rst`: `signoff run signoff/vbp_small.toml --record`, `make small-checks` on `build/vbp_small`). Figures that rest on the macro's typical-only view are estimates.
+
+| Target | Specification | Measured, 4.0 | Source |
+|---|---|---|---|
+| Bounding box | at most 13,000 um2 | 12,974 um2, 105.84 x 122.58 um (3.0: 17,928 um2) | signoff goals, `scripts/check_floorplan.py` |
+| Notch share of the box | 24 to 27% | 24.02% | `scripts/check_floorplan.py` |
+| Utilization of the L | within 1 point of the plan's 60% | 59.66% at the floorplan, 64.50% placed | `scripts/check_floorplan.py`, `scripts/cell_report.py` |
+| Region density, routed | at most 80%, the plan's | west arm 56.3%, channels 49.2%, value strip 74.4%, strip under the notch edge 39.0% | `scripts/check_floorplan.py` |
+| Placed standard cells | at most 22,000 | 12,867, of which 324 spares | `scripts/cell_report.py` |
+| Spare cells | 2 to 3% of the placed cells, every register within 40 um of a cluster | 324 in 18 clusters, 2.52%, 24.1 um | `scripts/check_floorplan.py` |
+| Setup slack, SS, 1.000 ns, 5% OCV, func and shift | at least 0 | +20.1 ps func, +720.5 ps shift (estimate) | signoff slack |
+| Hold slack, SS and FF | at least 0 | +25.8 ps at SS, +8.0 ps at FF (estimate) | signoff slack |
+| Hold slack at FF under the model's constraints | at least the flow's 5 ps | 7.7 ps func and shift | `TIMING views` in `summary.txt` |
+| clk_core skew over flops and the 32 macro clock pins | at most 80 ps | 51.0 ps at SS, 41.9 ps at FF (estimate) | `scripts/clock_report.py` |
+| clk_core insertion delay | at most 350 ps | 268.4 ps at SS, 168.1 ps at FF, with a 56.7 um trunk | `scripts/clock_report.py`, `cts.log` |
+| Hold buffers | under 10% of cell area | 4.37% | `scripts/cell_report.py` |
+| SLVT cells | at most 25% | 3.74% | `scripts/cell_report.py` |
+| Static IR drop per rail, 2.22 mW per macro | at most 3% | VDD 1.74%, VSS 1.42% (estimate) | signoff ir |
+| Signals, supply | M1 to M7, straps on M8 and M9 | M2 to M7, M8 and M9 straps over the new outline | signoff routing, `summary.txt` |
+| Bench of 2.1 at N = 3 and its cycle goals | pass; 1,000 predictions and trained blocks per kcycle, fetch to final at most 5, flush to prediction at most 4 | 10 of 10 runs; 1,000, 1,000, 5, 2 | signoff bench and goals |
+| Bench data at N = 3 | made by the copies, regenerated byte for byte | 15 files, and the locked `tests/cases` | `make cases-regen` |
+| Mutants caught, line and branch coverage | at least 85% and 70% control; 90% | 26 of 30 by the bench (27 with the directed table-2 run), 20 of 20; 100%, 100% | signoff mutants, coverage |
+| Scan shift at 100 MHz | 12 chains pass | 1,895 stages, spare flops on no chain | `scripts/scan_shift.py` |
+| Clear against a weak provider at N = 3 | specified result | pass on the RTL and on the routed netlist | `make weak-clear-small-rtl`, `make small-checks` |
+| DRC, LVS | clean | clean (DRC on 36 of the 143 windows of the smaller die) | signoff drc, lvs |
+| Power at TT | reported | 62.74 mW, of which macros 56.05 mW (estimate) | signoff power |
+| Leakage at TT | reported | macros 2062.4 uW (estimate), standard cells 15.0 uW, of which spares 0.4 uW | `scripts/leakage_split.py` |
+| Box area on a die of 64 | reported | 0.830 mm2, 0.317 mm2 less than 3.0 | `scripts/compare_builds.py` |
+| Mispredictions per 1,000 conditional branches, final | reported | 325.4 on the workload trace (2.1: 245.0, TAGE alone 326.9) | `make prediction-cost` |
 
 ## Targets of release 3.0
 
@@ -211,6 +255,8 @@ Closed for 2.0: the study of 1.1 at 1.000 ns, the grade's constraints from the s
 
 Closed for 2.1: the spare plan and the spare base, the weak-provider change with its review (W1 to W21), bench and patches, the metal-only ECO procedure and its run with frozen figures and goals, the views of 2.1, the cause of 2.0's hold gap under the model's constraints, the leakage split and the model-against-flat table on the 2.1 views.
 
+Closed for 4.0: the bench data and sources at N = 3 (T1), the study of 3.0 by its own regions (T4), the three-table outline (T2), the clock entry at the foot of the west pins (T3), the value-fold change, the directed table-2 write run, the comparison with 3.0 with the prediction cost, and each release's macro power and IR drop in the integration notes.
+
 Closed for 3.0: the study of 2.1 by region, the compact outline with its review (D1 to D3), its floorplan, clock tree, supply, spares and scan on the new placement, its views with their own abstract, the comparison with 2.1, and the directed clear run against a weak provider (W20, E3).
 
 Limits that remain, for every configuration unless named:
@@ -218,11 +264,14 @@ Limits that remain, for every configuration unless named:
 - The macro has a typical-only timing view and states no internal clock delay, so every figure that rests on it is an estimate.
 - The GDS holds empty macro cells, which core assembly must merge or keep as black boxes.
 - The port timing models are nominal, because the model writer drops the OCV derates.
-- DRC runs on 45 of the 225 windows that the sign-off command draws.
+- DRC runs on the windows that the sign-off command draws: 45 of 225 for the outline of 1.0 to 2.1, 39 of 192 for 3.0 and 36 of 143 for 4.0.
 - Sign-off's `rtl` check is not a full proof on 1.0, 1.1, the spare base and 2.1. On 1.0 and 1.1 it proved 10,001 of its 10,002 compare points, and the next state of history[4] rests on 64 random runs of 20,000 cycles with no difference. On the spare base and 2.1 (per-module synthesis) history[0] and history[1] rest on such runs, 10,009 of 10,011 points being proved. On the grade's netlist (run grade-2) it proved every point, but a proof of one netlist says nothing of another.
 - The clear run of 3.0 finds the clear's first cycle through COUNT_TRAINED, since the interface fixes no latency from the CLEAR write to it, so a fault that moved the hit mask and the training mask by the same cycle would pass it.
 - The metal-only ECO routes every changed net again whole. A change that taps a net wired above M4 would change those layers too, and should tap a local copy of the signal instead.
 - The spare base's per-module synthesis costs 1,829 logic cells and 192 um2 over the flat synthesis of 2.0, and 22 registers that flat synthesis merges (`runs/18_spare_base.rst`).
+- At three tables the VBP gains 1.5 mispredictions per 1,000 conditional branches over TAGE on the workload trace (4.5% of branches provided), against 81.9 at five. The specification's lengths of 12, 24 and 48 bits give table 1 two value chunks where the workload's value branches follow one (`runs/23_small.rst`).
+- At N = 3 the design's own bench catches 26 of 30 mutants, exactly the bar. The counter-mask mutant of table 2 is caught only by the directed table-2 run, which is an extra bench and does not count at a release.
+- Release 4.0 has its own abstract, pin positions and clock entry (the foot of the west pins), so it does not drop into the place of 3.0, and its notch for TAGE is 73.98 x 42.12 um.
 - Release 3.0 has its own abstract and pin positions, so it does not drop into the place of the earlier releases, and its notch for TAGE is 120.96 x 36.18 um where theirs is 79.38 x 72.36 um.
 
 ## Tools
@@ -233,10 +282,10 @@ The project needs `signoff` (the sign-off command installed on the build machine
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks' self-tests, the bench of 1.1, of the grade and of 2.1, the clear run on the 2.1 sources, the grade's flow through global placement with `signoff run --early` and the floorplan check on it, and the compact derivative through detailed placement with `signoff run --early` and its floorplan check |
-| `make` | Every result: synthesis to GDS of 1.0, the 1.1 ECO, the grade, the spare base, the 2.1 ECO and the compact derivative, the hand-off views of all six in `build/vbp/views/`, `build/vbp_eco1/views/`, `build/vbp_1000/views/`, `build/vbp_1000_spare/views/`, `build/vbp_eco2/views/` and `build/vbp_compact/views/` (`doc/integration.rst`), and the diffs of the first five abstracts against 1.0's |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks' self-tests, the bench of 1.1, of the grade and of 2.1, the clear run on the 2.1 sources, the grade's flow through global placement with `signoff run --early` and the floorplan check on it, the compact derivative through detailed placement with `signoff run --early` and its floorplan check, and for 4.0 the case regeneration, the bench at N = 3, the clear, table-2 and fold-equivalence runs, and its placement with `signoff run --early`, the floorplan check and its self-test |
+| `make` | Every result: synthesis to GDS of 1.0, the 1.1 ECO, the grade, the spare base, the 2.1 ECO, the compact derivative and the three-table derivative, the hand-off views of all seven in `build/vbp/views/`, `build/vbp_eco1/views/`, `build/vbp_1000/views/`, `build/vbp_1000_spare/views/`, `build/vbp_eco2/views/`, `build/vbp_compact/views/` and `build/vbp_small/views/` (`doc/integration.rst`), and the diffs of the first five abstracts against 1.0's |
 | `make place` | Synthesis through detailed placement and the placed timing report, in `build/vbp/` |
-| `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/vbp.toml`, `signoff/vbp_eco1.toml`, `signoff/vbp_1000.toml`, `signoff/vbp_1000_spare.toml`, `signoff/vbp_eco2.toml` and `signoff/vbp_compact.toml`, each followed by the own checks on its database (`make checks`, `make checks-eco1`, `make grade-checks`, `make spare-checks`, `make eco2-checks`, `make compact-checks`) |
+| `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/vbp.toml`, `signoff/vbp_eco1.toml`, `signoff/vbp_1000.toml`, `signoff/vbp_1000_spare.toml`, `signoff/vbp_eco2.toml`, `signoff/vbp_compact.toml` and `signoff/vbp_small.toml`, each followed by the own checks on its database (`make checks`, `make checks-eco1`, `make grade-checks`, `make spare-checks`, `make eco2-checks`, `make compact-checks`, `make small-checks`) |
 | `make eco1` | The 1.1 ECO alone from the routed 1.0 database, into `build/vbp_eco1/` (`runs/12_eco_1_1.rst`) |
 | `make grade` | The 1.0 GHz grade alone, from synthesis to its views, in `build/vbp_1000/`; `make grade-STAGE` runs the grade to one stage, such as `grade-place` or `grade-global_route` |
 | `make grade-study`, `make grade-compare` | Setup paths by class at SS: the routed 1.1 database under the grade's constraints and its own, and the grade's database (`runs/14_grade_study.rst`) |
@@ -250,6 +299,10 @@ The project needs `signoff` (the sign-off command installed on the build machine
 | `make compact` | Release 3.0 alone, from synthesis to its views, in `build/vbp_compact/`; `make compact-STAGE` runs it to one stage; `make compact-checks` runs the own checks and the clear run on its netlist |
 | `make region-study`, `make compact-port-table` | The routed spare base of 2.1 measured by region, unit, routing demand and pipeline step, and the model-against-flat table of the 3.0 views |
 | `make weak-clear-rtl`, `make weak-clear-gates NETLIST=...` | The directed clear run against a weak provider, on the 2.1 sources or on a routed netlist |
+| `make small` | Release 4.0 alone, from synthesis to its views, in `build/vbp_small/`; `make small-STAGE` runs it to one stage; `make small-checks` runs the own checks, the clear and table-2 runs on its netlist, the fold equivalence and the floorplan check's self-test |
+| `make bench-small`, `make small-cases`, `make cases-regen` | The bench at N = 3 under signoff, the bench data at N = 3 made again by the copy's generator, and the regeneration of every case set compared byte for byte |
+| `make weak-clear-small-rtl`, `make table-write-small-rtl`, `make small-fold-equiv` | The clear run and the directed table-2 write run at N = 3 (each also `-gates NETLIST=...`), and the proof of the fold change |
+| `make compact-region-study`, `make small-compare`, `make small-port-table`, `make prediction-cost` | 3.0 (or `BUILD=...`) measured by its own regions, units and steps; path classes at SS of 3.0 and 4.0; the model-against-flat table of the 4.0 views; mispredictions per 1,000 branches at five and three tables |
 
 `THREADS` (default 8) sets the thread count of every tool. Each stage reruns only when the content of its inputs changes.
 
@@ -258,12 +311,12 @@ The project needs `signoff` (the sign-off command installed on the build machine
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.0) |
-| `eco/` | Patches of release 1.1 to the RTL and the tests, which the grade takes too, those of release 2.1, and the gate-level change of the 2.1 ECO |
+| `eco/` | Patches of release 1.1 to the RTL and the tests, which the grade takes too, those of release 2.1, the gate-level change of the 2.1 ECO, and the value-fold patch of 4.0 |
 | `tb/` | Testbench and the macro's simulation model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tests/` | Model tests, generated vectors and the directed clear run (`tests/directed/`) |
+| `tests/` | Model tests, generated vectors, those at three tables (`tests/cases_small/`) and the directed clear and table-2 runs (`tests/directed/`) |
 | `doc/` | Plan, interface specification, design review |
-| `flow/` | Constraints by mode with the grade table, settings (`config.mk`, `config_1000.mk` for the grade, `config_spare.mk` for the spare base and `config_compact.mk` for 3.0) and OpenROAD stages |
+| `flow/` | Constraints by mode with the grade table, settings (`config.mk`, `config_1000.mk` for the grade, `config_spare.mk` for the spare base, `config_compact.mk` for 3.0 and `config_small.mk` for 4.0) and OpenROAD stages |
 | `scripts/` | Floorplan, pins, scan, spare cells and the metal-only ECO on OpenDB, and the project's own checks and reports |
-| `signoff/` | Sign-off configurations of 1.0, 1.1, the grade, the spare base, 2.1 and 3.0, their shared parts, the specification's limits of each grade and of 3.0, and the open items |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, the grade, the spare base, 2.1, 3.0 and 4.0, their shared parts, the specification's limits of each grade, of 3.0 and of 4.0, and the open items |
 | `runs/` | Run table and records |
