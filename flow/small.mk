@@ -60,7 +60,7 @@ small-fold-equiv: $(SMALL_SOURCE)/design.json
 
 # FLOORPLAN CHECK SELF-TEST
 # The derivative's database against its own settings with a smaller box limit, a notch share above 24.5%
-# and a region density limit of 70% must fail on the box, the notch and the value strip.
+# and a region density limit of 55% must fail on the box, the notch and the value strip, placed or routed.
 SMALL_FLOORPLAN_BROKEN = build/checks/selftest/config_small_wrong.mk
 SMALL_FLOORPLAN_SETTINGS = flow/config.mk flow/config_1000.mk flow/config_spare.mk flow/config_compact.mk \
   flow/config_small.mk $(SMALL_FLOORPLAN_BROKEN)
@@ -70,10 +70,10 @@ SMALL_FLOORPLAN_CHECK = BUILD_DIR=$(SMALL_DIR) FLOW_SETTINGS="$(SMALL_FLOORPLAN_
 .PHONY: small-check-floorplan-selftest
 small-check-floorplan-selftest:
 	@mkdir -p $(dir $(SMALL_FLOORPLAN_BROKEN))
-	printf 'export BOX_AREA_MAX = 12900\nexport NOTCH_SHARE_BOUNDS = 24.5 27\nexport REGION_DENSITY_MAX = 0.70\n' \
+	printf 'export BOX_AREA_MAX = 12900\nexport NOTCH_SHARE_BOUNDS = 24.5 27\nexport REGION_DENSITY_MAX = 0.55\n' \
 	  > $(SMALL_FLOORPLAN_BROKEN)
 	$(call expect_failure,$(SMALL_FLOORPLAN_CHECK),check_floorplan_small,"exceeds 12900" "the notch takes 24.02%" \
-	  "the value strip is 7[0-9].[0-9]% full")
+	  "the value strip is [0-9.]*% full. over 55%")
 
 # STAGES
 # make small-STAGE runs one stage of the flow, such as place or global_route, on the derivative.
