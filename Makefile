@@ -83,6 +83,18 @@ leakage:
 port-table: $(ECO2_DIR)/views.done
 	python3 scripts/port_slack_table.py $(ECO2_DIR) --rst
 
+# The clock ports' driving cell in the func models of the seven configurations (clock-driver-study), on the
+# views as they stand.
+.PHONY: driver-study
+driver-study:
+	$(MAKE) clock-driver-study
+	$(MAKE) BUILD_DIR=$(ECO1_DIR) clock-driver-study
+	$(GRADE_MAKE) clock-driver-study
+	$(SPARE_MAKE) clock-driver-study
+	$(ECO2_MAKE) clock-driver-study
+	$(COMPACT_MAKE) clock-driver-study
+	$(SMALL_MAKE) clock-driver-study
+
 # SIGN-OFF
 # Release 1.0, the 1.1 ECO, the 1.0 GHz grade, its spare base, the metal-only ECO of 2.1, the compact
 # derivative of 3.0 and the three-table derivative of 4.0 are signed off in turn. The own checks run even when the sign-off command fails, and any

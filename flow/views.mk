@@ -77,6 +77,25 @@ $(VIEWS_DIR)/views.stamp: $(BUILD_DIR)/6_final.gds $(VIEW_FILES) $(LIBS) $(CORNE
 
 views: $(VIEWS_DIR)/views.stamp
 
+# CLOCK DRIVER STUDY
+# The delay of the clock ports' drive-4 buffer that each func model counts into its clock insertion, at SS and
+# FF (flow/driver_study.tcl). It runs on the views as they stand and rebuilds none.
+DRIVER_STUDY_DIR = $(BUILD_DIR)/driver_study
+
+.PHONY: clock-driver-study
+clock-driver-study:
+	@rm -rf $(DRIVER_STUDY_DIR)
+	@mkdir -p $(DRIVER_STUDY_DIR)
+	@for corner in $(CORNER) $(FAST_CORNER); do \
+	  for step in measure model; do \
+	    STUDY_CORNER=$$corner STUDY_STEP=$$step STUDY_DIR=$(DRIVER_STUDY_DIR) $(VIEW_ENV) $(OPENROAD) \
+	      flow/driver_study.tcl > $(DRIVER_STUDY_DIR)/$${step}_$$corner.log 2>&1 \
+	      || { tail -20 $(DRIVER_STUDY_DIR)/$${step}_$$corner.log; exit 1; }; \
+	    grep "^STUDY" $(DRIVER_STUDY_DIR)/$${step}_$$corner.log; \
+	  done; \
+	done
+	python3 scripts/driver_study.py $(BUILD_DIR) --corners $(CORNER) $(FAST_CORNER)
+
 # READ-BACK SELF-TEST
 # A copy of the abstract with one pin dropped and the bounding box obstructed, as a plain abstract writer
 # draws it, must fail the read-back for both reasons. It runs on the views as they stand and rebuilds none.
