@@ -570,7 +570,7 @@ Twenty-three inputs reach no register (``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``
 Port timing
 -----------
 
-The models are written with the SDC's port delays, loads and derates set aside, as ``write_timing_model`` does. The model's constraints (``handoff/vbp_model_<mode>.sdc`` in the build folder) have no driving cell on the data inputs, because the writer would count the driver into every arc and hide hold at the level above. The clock ports keep their BUFx4_ASAP7_75t_R driver, so the clock tree inside the model has the slew that sign-off saw. Each model carries the block's insertion on clk_core and hclk as ``min_clock_tree_path`` and ``max_clock_tree_path``, and its setup, hold and clock-to-output arcs count from the block's pin. The core must therefore time the block with propagated clocks. With ideal clocks OpenSTA moves the clock edge at the pin earlier by that insertion.
+The models are written with the SDC's port delays, loads and derates set aside, as ``write_timing_model`` does. The model's constraints (``handoff/vbp_model_<mode>.sdc`` in the build folder) have no driving cell on the data inputs, because the writer would count the driver into every arc and hide hold at the level above. The clock ports keep their BUFx4_ASAP7_75t_R driver, so the clock tree inside the model has the slew that sign-off saw. The writer counts that driver's own delay into the model's insertion as well: ``make driver-study`` writes each func model again with the driver's slew on the clock ports and no driving cell, and on the 4.0 release run the delivered models of all seven configurations state the max clock tree path 2.6 to 3.0 ps too long at SS and 1.3 to 1.5 ps too long at FF (``runs/24_release_4_0.rst``). A core that balances its tree to the models sees the block's registers that much earlier than the models state, so hold at its registers that capture the block's outputs, and setup at the block's inputs, are that much smaller than the models read. Each model carries the block's insertion on clk_core and hclk as ``min_clock_tree_path`` and ``max_clock_tree_path``, and its setup, hold and clock-to-output arcs count from the block's pin. The core must therefore time the block with propagated clocks. With ideal clocks OpenSTA moves the clock edge at the pin earlier by that insertion.
 
 ``write_timing_model`` leaves the derates out. A model written with the derates set and one written with them unset were the same file apart from the library name, so the models cannot carry OCV (H3). ``summary.txt`` lists beside them, as ``PORTS`` lines, the slack of each budget group in the flat block with the 5% derate, under the model's constraints. The read-back times each model in a shell with the budgets put after the mean clock arrival (``READBACK`` lines of ``readback_<mode>_<corner>.log``). ``make port-table`` (``scripts/port_slack_table.py``) collects both for a build's views. Figures of 2.1 from run eco2-2, func mode, in ps:
 

@@ -516,3 +516,23 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 1864
      - 23_small
+   * - ref-3.0 (clean rebuild of 7e3eb88)
+     - 5
+     - rebuild of the six configurations of 3.0 as the reference of 4.0, to their views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24_release_4_0
+   * - release-203354e (--release, seven configurations)
+     - 3
+     - release sign-off of vbp, vbp_eco1, vbp_1000, vbp_1000_spare, vbp_eco2, vbp_compact and vbp_small, SIGNOFF PASS
+     - +20.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 1864
+     - 24_release_4_0

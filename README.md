@@ -10,7 +10,7 @@ Baikonur-VBP is a value-correlated branch predictor that sits beside a server co
 
 The pictures of release 2.0 (run grade-2) and release 1.1 (run eco1-dev) are `runs/layout_1000.png` and `runs/layout.png`. All are written by `flow/layout_picture.py` in the GDS step.
 
-Release 4.0 is the current one: the logic and ports of 2.1 at three tables in the smallest outline, with an abstract of its own. Run small-1 gave SIGNOFF PASS for `vbp_small` with every own check passing (`runs/23_small.rst`), and the release record is `runs/24_release_4_0.rst`.
+Release 4.0 is the current one: the logic and ports of 2.1 at three tables in the smallest outline, with an abstract of its own. `make signoff` from a clean checkout of its release commit 203354e gave SIGNOFF PASS for all seven configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base), `vbp_eco2` (2.1), `vbp_compact` (3.0) and `vbp_small` (4.0), with the project's own checks passing on every database, and `signoff run --release` passed on all seven (`runs/24_release_4_0.rst`). The same run rebuilt 1.0 to 3.0 with the DEF and netlist of a clean build of 3.0's record commit 7e3eb88 on this machine (run ref-3.0). Nothing is open in `signoff/pending`.
 
 Release 3.0 is the logic and ports of 2.1 in the compact outline, with an abstract of its own. `make signoff` from a clean checkout of its release commit d71bcdb gave SIGNOFF PASS for all six configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base), `vbp_eco2` (2.1) and `vbp_compact` (3.0), with the project's own checks passing on every database, and `signoff run --release` passed on all six (`runs/22_release_3_0.rst`). The same run rebuilt 1.0 to 2.1 with the DEF and netlist of a clean build of 2.1's record commit on this machine. Nothing is open in `signoff/pending`.
 
@@ -60,7 +60,7 @@ Release 1.0 is commit fbf8d8f. Its clean `make signoff` ended `SIGNOFF PASS vbp:
 
 ## Targets of release 4.0
 
-Figures are from run small-1 (`runs/23_small.rst`: `signoff run signoff/vbp_small.toml --record`, `make small-checks` on `build/vbp_small`). Figures that rest on the macro's typical-only view are estimates.
+Figures are from run small-1 (`runs/23_small.rst`: `signoff run signoff/vbp_small.toml --record`, `make small-checks` on `build/vbp_small`). The clean build of the release commit 203354e repeated them (`runs/24_release_4_0.rst`). Figures that rest on the macro's typical-only view are estimates.
 
 | Target | Specification | Measured, 4.0 | Source |
 |---|---|---|---|
@@ -264,6 +264,7 @@ Limits that remain, for every configuration unless named:
 - The macro has a typical-only timing view and states no internal clock delay, so every figure that rests on it is an estimate.
 - The GDS holds empty macro cells, which core assembly must merge or keep as black boxes.
 - The port timing models are nominal, because the model writer drops the OCV derates.
+- The port timing models count the drive-4 buffer that the SDC puts on the clock ports into their clock insertion: 2.6 to 3.0 ps too long at SS and 1.3 to 1.5 ps at FF on all seven configurations (`make driver-study`, `runs/24_release_4_0.rst`). Hold at the core's registers that capture the block's outputs is that much smaller than the models read.
 - DRC runs on the windows that the sign-off command draws: 45 of 225 for the outline of 1.0 to 2.1, 39 of 192 for 3.0 and 36 of 143 for 4.0.
 - Sign-off's `rtl` check is not a full proof on 1.0, 1.1, the spare base and 2.1. On 1.0 and 1.1 it proved 10,001 of its 10,002 compare points, and the next state of history[4] rests on 64 random runs of 20,000 cycles with no difference. On the spare base and 2.1 (per-module synthesis) history[0] and history[1] rest on such runs, 10,009 of 10,011 points being proved. On the grade's netlist (run grade-2) it proved every point, but a proof of one netlist says nothing of another.
 - The clear run of 3.0 finds the clear's first cycle through COUNT_TRAINED, since the interface fixes no latency from the CLEAR write to it, so a fault that moved the hit mask and the training mask by the same cycle would pass it.
@@ -294,6 +295,7 @@ The project needs `signoff` (the sign-off command installed on the build machine
 | `make eco2` | The metal-only ECO of 2.1 on the routed spare base, into `build/vbp_eco2/`; `make eco2-views` writes its views and diffs its LEF against 1.0's (`runs/19_eco_2_1.rst`) |
 | `make spare-checks`, `make eco2-checks` | The own checks on the spare base and on the ECO, the ECO's self-test included |
 | `make spare-compare`, `make leakage`, `make port-table` | Setup paths by class on the spare base and the ECO, leakage split into macros, flavours and spares for 1.1 to 2.1 after their sign-off runs, and the model-against-flat table of the 2.1 views |
+| `make driver-study` | On the views as they stand, the delay of the clock ports' drive-4 buffer that each configuration's func model counts into its clock insertion, at SS and FF (`runs/24_release_4_0.rst`) |
 | `make bench`, `make bench-eco1`, `make bench-grade`, `make bench-eco2` | The bench alone under signoff, on the sources, on the 1.1 copy, on the grade's copy at 1.000 ns, or on the 2.1 copy |
 | `make bench-eco2-on-2-0` | The bench of 2.1 on the RTL of 2.0, which must fail in run weak (`runs/17_weak_on_2_0.rst`) |
 | `make compact` | Release 3.0 alone, from synthesis to its views, in `build/vbp_compact/`; `make compact-STAGE` runs it to one stage; `make compact-checks` runs the own checks and the clear run on its netlist |
