@@ -278,7 +278,7 @@ The checkpoint holds 64 bits per slot: H in [47:0], then for branch 0 the provid
 
 A branch is checkpointed with code 7 when its fetch_br_valid bit is 0, when the predictor is disabled at t+2, when a clear is in progress in any of cycles t+2 to t+4, and for the block presented in the cycle after a flush. Codes N+1 to 6 are never written and train nothing.
 
-A 128-bit checkpoint-valid vector guards the slots. It is reset by core reset and at the start of every clear, a slot's bit is cleared at the end of t+1 when a block is fetched into it (killed or not), and set when its checkpoint is written at the end of t+4. Where a clear starts in the same cycle as a write, the clear wins. A flush reads its slot's bit in F+1 and a retire in r+1, the cycles in which their checkpoint copies take the address.
+A 128-bit checkpoint-valid vector guards the slots. It is reset by core reset and at the edge that begins every clear's first cycle. A checkpoint written at that edge is lost, and one written at the end of the clear's first cycle sets its bit. A slot's bit is cleared at the end of t+1 when a block is fetched into it (killed or not), and set when its checkpoint is written at the end of t+4. A flush reads its slot's bit in F+1 and a retire in r+1, the cycles in which their checkpoint copies take the address.
 
 Flush
 -----
@@ -332,7 +332,7 @@ Four 32-bit counters in the clk_core domain, reset by core reset, wrapping at 2^
 AHB-Lite registers
 ------------------
 
-The slave decodes ahb_haddr[7:2] and ignores ahb_haddr[1:0]. A transfer is accepted in its address phase when ahb_hsel, ahb_hready and ahb_htrans[1] are high, so SEQ is taken as NONSEQ and IDLE and BUSY are ignored. Only word transfers (ahb_hsize = 2) are supported. Any other size gets an ERROR response at any address, with no side effect. Unmapped addresses read 0 and ignore writes with OKAY. Read data is sampled at the end of the address phase and driven in the data phase, so a read whose address phase falls in the data phase of a write to the same register returns the new value. ahb_hrdata is 0 outside read data phases.
+The slave decodes ahb_haddr[7:2] and ignores ahb_haddr[1:0]. A transfer is accepted in its address phase when ahb_hsel, ahb_hready and ahb_htrans[1] are high, so SEQ is taken as NONSEQ and IDLE and BUSY are ignored. Only word transfers (ahb_hsize = 2) are supported. Any other size gets an ERROR response at any address, with no side effect. Reads complete with no wait state, and that ERROR response starts in the first data-phase cycle. Unmapped addresses read 0 and ignore writes with OKAY. Read data is sampled at the end of the address phase and driven in the data phase, so a read whose address phase falls in the data phase of a write to the same register returns the new value. ahb_hrdata is 0 outside read data phases.
 
 .. list-table::
    :header-rows: 1
@@ -376,14 +376,14 @@ The slave decodes ahb_haddr[7:2] and ignores ahb_haddr[1:0]. A transfer is accep
 Configuration
 ~~~~~~~~~~~~~
 
-CTRL and SEED writes complete with OKAY with no wait state. The configuration (ENABLE and the N seeds) reaches the core domain by a transfer: the hclk side copies the register file into a held register, raises a request level, and waits for the acknowledge level. The core domain takes the held register as a whole and sets a LOADED level, which only its reset clears. A transfer starts whenever no transfer is in flight and either the register file was written since the last transfer started or LOADED reads 0. The core's copy is therefore always one that the register file held, and it is sent again after every core reset, however short. A write during a transfer is sent by the next transfer. Software that needs a configuration in force waits until STATUS reads LOADED = 1 and PENDING = 0. Changing a seed while the tables hold entries leaves them aliased: software clears the tables after a seed change.
+CTRL and SEED writes complete with OKAY with no wait state. The configuration (ENABLE and the N seeds) reaches the core domain by a transfer: the hclk side copies the register file into a held register, raises a request level, and waits for the acknowledge level. The core domain takes the held register as a whole and sets a LOADED level, which only its reset clears. A transfer starts whenever no transfer is in flight and either the register file was written since the last transfer started or LOADED reads 0. The core's copy is therefore always one that the register file held, and it is sent again after every core reset, however short. A write during a transfer is sent by the next transfer. Software that needs a configuration in force waits until STATUS reads LOADED = 1 and PENDING = 0. The cycle in which the core domain takes it is otherwise free: after the write's data phase, and, with no core reset in between, no later than the end of the address phase of the first STATUS read that follows the write's data phase and returns LOADED = 1 and PENDING = 0. Changing a seed while the tables hold entries leaves them aliased: software clears the tables after a seed change.
 
 In the core domain ENABLE and the seeds reset to 0 with core_rst_n. The held register has no reset, so a reset of either domain never changes it while the other side takes it.
 
 Clear and snapshot requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write to CLEAR or SNAPSHOT always takes one wait state, because bit 0 is known only in the data phase. A write of 0 then completes with OKAY and does nothing. A write of 1 holds ahb_hreadyout low until the core domain has finished the request: the clear's last row is written, or the counters are copied into the held snapshot and then into the COUNT registers. It then completes with OKAY. A CLEAR request waits for a clear in progress to finish and then runs a whole clear of its own. If CORE_RESET is set when the request is made, or becomes set before it finishes, the transfer ends with an ERROR response and the request is withdrawn. If the acknowledge and CORE_RESET are seen in the same hclk cycle, the request completes with OKAY. A clear whose request was withdrawn by an hclk reset still runs to its end, and the next CLEAR gets a whole clear of its own. A failed SNAPSHOT leaves the COUNT registers unchanged, and they reset to 0 with hresetn.
+A write to CLEAR or SNAPSHOT always takes one wait state, because bit 0 is known only in the data phase. A write of 0 then completes with OKAY and does nothing. A write of 1 holds ahb_hreadyout low until the core domain has finished the request: the clear's last row is written, or the counters are copied into the held snapshot and then into the COUNT registers. It then completes with OKAY. The cycle in which a requested clear starts, or the counters are copied, is free between the write's data phase and the OKAY. A clear starts after any clear in progress has ended, and runs a whole clear of its own. If CORE_RESET is set when the request is made, or becomes set before it finishes, the transfer ends with an ERROR response and the request is withdrawn. If the acknowledge and CORE_RESET are seen in the same hclk cycle, the request completes with OKAY. A clear whose request was withdrawn by an hclk reset still runs to its end, and the next CLEAR gets a whole clear of its own. A failed SNAPSHOT leaves the COUNT registers unchanged, and they reset to 0 with hresetn.
 
 The ERROR response is the usual two cycles: ahb_hresp high with ahb_hreadyout low, then both high.
 
@@ -445,7 +445,7 @@ The testbench asserts these, and the outcome is undefined where one is broken.
 Test mode
 ---------
 
-scan_en shifts the 12 chains and turns on every clock gate. test_mode holds every macro write enable low. Chains 0 to 10 hold clk_core registers and chain 11 the hclk registers. ASAP7 scan flops have QN only, so every stage inverts.
+scan_en shifts the 12 chains and turns on every clock gate. test_mode holds every macro write enable low. The checkpoint-valid bits are not held, so a flush in test mode can restore a slot's older checkpoint. Chains 0 to 10 hold clk_core registers and chain 11 the hclk registers. ASAP7 scan flops have QN only, so every stage inverts.
 
 Port timing
 -----------
