@@ -8,7 +8,7 @@ SIGNOFF_COMPACT := signoff run signoff/vbp_compact.toml -j $(THREADS)
 
 .PHONY: all bench bench-eco1 bench-grade bench-eco2 model-test ci signoff
 
-all: views eco1-views grade grade-abstract spare spare-abstract eco2-views compact small
+all: views eco1-views grade grade-abstract spare spare-abstract eco2-views compact small mend
 
 include flow/flow.mk
 include flow/eco.mk
@@ -23,6 +23,8 @@ include flow/small.mk
 include flow/small_bench.mk
 include flow/table_write.mk
 include flow/checks.mk
+include flow/write_enable.mk
+include flow/mend.mk
 
 # FUNCTION
 bench:
@@ -63,6 +65,7 @@ ci: model-test
 	$(MAKE) small-detail_place
 	$(SIGNOFF_SMALL) --early $(SMALL_DIR)/3_1_global_place.odb --out build/signoff-small-early
 	$(MAKE) small-check-floorplan small-check-floorplan-selftest
+	$(MAKE) bench-mend bench-mend-small mend-write-enable-rtl
 
 # REPORTS
 # Leakage at TT split into macros, standard cells by threshold voltage and spare cells, with the activity of
@@ -97,9 +100,10 @@ driver-study:
 
 # SIGN-OFF
 # Release 1.0, the 1.1 ECO, the 1.0 GHz grade, its spare base, the metal-only ECO of 2.1, the compact
-# derivative of 3.0 and the three-table derivative of 4.0 are signed off in turn. The own checks run even when the sign-off command fails, and any
+# derivative of 3.0, the three-table derivative of 4.0 and the write-enable ECOs of 1.2, 2.2, 3.1 and 4.1 are
+# signed off in turn. The own checks run even when the sign-off command fails, and any
 # failure fails the target.
-signoff: views eco1-views grade grade-abstract spare spare-abstract eco2-views compact small
+signoff: views eco1-views grade grade-abstract spare spare-abstract eco2-views compact small mend
 	@status=0; \
 	$(SIGNOFF) || status=1; $(MAKE) -k checks || status=1; \
 	$(SIGNOFF_ECO1) || status=1; $(MAKE) -k checks-eco1 || status=1; \
@@ -108,4 +112,8 @@ signoff: views eco1-views grade grade-abstract spare spare-abstract eco2-views c
 	$(SIGNOFF_ECO2) || status=1; $(MAKE) -k eco2-checks || status=1; \
 	$(SIGNOFF_COMPACT) || status=1; $(MAKE) -k compact-checks || status=1; \
 	$(SIGNOFF_SMALL) || status=1; $(MAKE) -k small-checks || status=1; \
+	$(SIGNOFF_MEND12) || status=1; $(MAKE) -k mend12-checks || status=1; \
+	$(SIGNOFF_MEND22) || status=1; $(MAKE) -k mend22-checks || status=1; \
+	$(SIGNOFF_MEND31) || status=1; $(MAKE) -k mend31-checks || status=1; \
+	$(SIGNOFF_MEND41) || status=1; $(MAKE) -k mend41-checks || status=1; \
 	exit $$status
