@@ -73,9 +73,10 @@ module vbp_write_enable_tb;
 
   // SHARED ROW SCENARIOS
   // Two more scenarios per table. OTHER_BLOCK has the index of BLOCK and the inverse of its tag in every
-  // table. Its branch 0 becomes the confident provider in table shared_table(scenario). BLOCK then trains up
-  // to that table in the form of the first 16 scenarios, whose invalid branch shared_branch(scenario) names
-  // the entry of the other block's branch, and that branch must still be confident afterwards.
+  // table, because their difference folds to 0 over 9 bits and to 12'hfff over 12 bits. Its branch 0 becomes
+  // the confident provider in table shared_table(scenario). BLOCK then trains up to that table in the form of
+  // the first 16 scenarios, whose invalid branch shared_branch(scenario) names the entry of the other block's
+  // branch, and that branch must still be confident afterwards.
   localparam logic [41:0] OTHER_BLOCK = BLOCK ^ 42'h38fc7;
 
   function automatic int shared_table(input int scenario);
