@@ -10,7 +10,6 @@ parser.add_argument("--database", required=True)
 parser.add_argument("--tables", type=int, required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--module", default="vbp_eco_write_enable")
-parser.add_argument("--flat", action="store_true", help="register names of the flat synthesis")
 arguments = parser.parse_args()
 
 
@@ -33,25 +32,10 @@ TABLE = "u_train.table_update[{}]$_DFF_P_"
 TABLE_WIDTH = 40
 BRANCH_WIDTH = 9
 
-# Flat synthesis keeps the chooser update at the top and moves each held table update into its table, as the
-# branch fields (tag, counter and useful bit of branch 0 in bits 0 to 15, those of branch 1 in 16 to 31) and
-# their masks, one register for each enable.
-FLAT_CHOOSER = "chooser_update[{}]$_DFF_P_"
-FLAT_DATA = "g_table[{}].u_table.field_data[{}]$_DFF_P_"
-FLAT_MASK = "g_table[{}].u_table.field_mask[{}]$_DFF_P_"
-
 muxes = []
-if arguments.flat:
-    CHOOSER = FLAT_CHOOSER
 muxes.append(("chooser_counter_0", CHOOSER.format(0), CHOOSER.format(8), CHOOSER.format(2)))
 muxes.append(("chooser_counter_1", CHOOSER.format(1), CHOOSER.format(9), CHOOSER.format(2)))
-for table in range(arguments.tables if arguments.flat else 0):
-    for bit in range(3):
-        muxes.append((f"table_{table + 1}_counter_{bit}", FLAT_DATA.format(table, 12 + bit),
-                      FLAT_DATA.format(table, 28 + bit), FLAT_MASK.format(table, 12)))
-    muxes.append((f"table_{table + 1}_useful", FLAT_DATA.format(table, 15), FLAT_DATA.format(table, 31),
-                  FLAT_MASK.format(table, 15)))
-for table in range(0 if arguments.flat else arguments.tables):
+for table in range(arguments.tables):
     base = TABLE_WIDTH * table
     for bit in range(3):
         muxes.append((f"table_{table + 1}_counter_{bit}", TABLE.format(base + 1 + bit),
@@ -167,7 +151,7 @@ def tap(name, other=False):
             flips = not local_driver(name)[1]
         else:
             iterm, flips, _ = local_driver(name)
-        port = re.sub(r"\W+", "_", re.sub(r"^(u_train|g_table)\.|u_table\.|\$_DFF_P_$", "", name)).strip("_")
+        port = re.sub(r"\W+", "_", re.sub(r"^u_train\.|\$_DFF_P_$", "", name)).strip("_")
         port = f"{port}_{'n' if flips else 'p'}"
         inputs[key] = (port, flips)
         ports.append(f'  (* tap = "{pin_spec(iterm)}" *)\n  input  {port},')
