@@ -1,22 +1,21 @@
 # RELEASES 1.2, 2.2, 3.1 AND 4.1
-# The write-enable mend (eco/07_write_enable.patch) as an ECO on the routed databases of 1.1, 2.1, 3.0 and
-# 4.0. Each branch-0 bit that a write expansion reads is replaced at its loads by a mux between branch 0 and
-# branch 1 on branch 0's write enable, a netlist that scripts/eco_mend_netlist.py writes from the base. 2.1,
-# 3.0 and 4.0 take the gates on their spares by metal only. 1.1 has no spares and takes them as new cells,
-# which the ECO stage of 1.0 then repairs. The released sources and databases do not change.
+# The write-enable mend (eco/07_write_enable.patch) in the releases that supersede the others. 2.2, 3.1 and 4.1
+# are metal-only ECOs on the spares of the routed 2.1, 3.0 and 4.0 databases: each branch-0 bit that a write
+# expansion reads is replaced at its loads by a mux between branch 0 and branch 1 on branch 0's write enable,
+# a netlist that scripts/eco_mend_netlist.py writes from the base. 1.1 has no spares and its flat synthesis
+# leaves an ECO's equivalence with the resynthesized sources undecided, so 1.2 is a new run of the 1.0 flow on
+# the mended 1.1 sources. The released sources and databases do not change.
 MEND_PATCH = eco/07_write_enable.patch
 
 # The ECO's route runs at four threads whatever THREADS says, so that it repeats exactly.
 MEND_THREADS = 4
-MEND_CELLS = THREADS=$(MEND_THREADS) openroad -python -no_init -exit -threads $(MEND_THREADS) scripts/eco_cells.py
+MEND_ROUTE = THREADS=$(MEND_THREADS) openroad -python -no_init -exit -threads $(MEND_THREADS) scripts/eco_spare_route.py
 MEND_NETLIST_FILES = scripts/eco_mend_netlist.py
 
 # RELEASE 1.2
 MEND12_DIR = build/vbp_1_2
 MEND12_SOURCE = $(MEND12_DIR)/src
 MEND12_PATCHES = $(ECO1_PATCHES) $(MEND_PATCH)
-MEND12_START = $(ECO1_DIR)/6_final.odb
-MEND12_NETLIST = eco/08_write_enable_1_2.v
 MEND12_MAKE = $(MAKE) BUILD_DIR=$(MEND12_DIR) DESIGN_JSON=$(MEND12_SOURCE)/design.json SIGNOFF_DIR=build/signoff/vbp_1_2
 MEND12_CHECKS = CHECK_BUILD=$(MEND12_DIR) CHECK_WORK=build/checks/vbp_1_2
 SIGNOFF_MEND12 := signoff run signoff/vbp_1_2.toml -j $(THREADS)
@@ -123,10 +122,10 @@ mend-write-enable-rtl: mend-sources $(ECO2_SOURCE)/design.json $(SMALL_SOURCE)/d
 # the layout are those that stand in the tree.
 define mend_netlist
 	@mkdir -p $(dir $(2))
-	$(OPENROAD_PYTHON) scripts/eco_mend_netlist.py --database $(1) --tables $(3) --output $(2) $(4) \
+	$(OPENROAD_PYTHON) scripts/eco_mend_netlist.py --database $(1) --tables $(3) --output $(2) \
 	  > $(2:.v=.log) 2>&1 || { grep "^ECO NETLIST ERROR" $(2:.v=.log); tail -5 $(2:.v=.log); exit 1; }
 	@grep "^ECO NETLIST [0-9]" $(2:.v=.log)
-	diff -u $(5) $(2) || { echo "$(5) differs from the netlist written from $(1)"; exit 1; }
+	diff -u $(4) $(2) || { echo "$(4) differs from the netlist written from $(1)"; exit 1; }
 endef
 
 define mend_json
@@ -143,17 +142,17 @@ $$($(1)_DIR)/netlist.stamp: $$($(1)_BASE) FORCE
 	$$(call stamp,$$($(1)_START) $$($(1)_NETLIST) $(MEND_NETLIST_FILES),$(1)_TABLES)
 
 $$($(1)_DIR)/eco_netlist.v: $$($(1)_DIR)/netlist.stamp
-	$$(call mend_netlist,$$($(1)_START),$$@,$$($(1)_TABLES),,$$($(1)_NETLIST))
+	$$(call mend_netlist,$$($(1)_START),$$@,$$($(1)_TABLES),$$($(1)_NETLIST))
 
 $$($(1)_DIR)/route.stamp: $$($(1)_DIR)/eco_netlist.v FORCE
-	$$(call stamp,$$($(1)_START) $$($(1)_NETLIST) scripts/eco_cells.py,$$(LIB_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
+	$$(call stamp,$$($(1)_START) $$($(1)_NETLIST) scripts/eco_spare_route.py,$$(LIB_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER)
 
 $$($(1)_DIR)/5_3_eco.odb: $$($(1)_DIR)/route.stamp
 	$$(call mend_json,$$($(1)_NETLIST),$$($(1)_DIR)/eco_netlist.json)
-	BUILD_DIR=$$($(1)_DIR) ECO_SPARES=1 ECO_START=$$($(1)_START) ECO_NETLIST_JSON=$$($(1)_DIR)/eco_netlist.json \
-	  ECO_PATCHED=$$@ $$(MEND_CELLS) > $$($(1)_DIR)/cells.log 2>&1 \
-	  || { grep "^ECO" $$($(1)_DIR)/cells.log | tail -20; tail -20 $$($(1)_DIR)/cells.log; exit 1; }
-	@grep "^ECO [a-z]*:" $$($(1)_DIR)/cells.log
+	BUILD_DIR=$$($(1)_DIR) ECO_START=$$($(1)_START) ECO_NETLIST_JSON=$$($(1)_DIR)/eco_netlist.json \
+	  ECO_PATCHED=$$@ $$(MEND_ROUTE) > $$($(1)_DIR)/route.log 2>&1 \
+	  || { grep "^ECO" $$($(1)_DIR)/route.log | tail -20; tail -20 $$($(1)_DIR)/route.log; exit 1; }
+	@grep "^ECO [a-z]*:" $$($(1)_DIR)/route.log
 
 $$($(1)_DIR)/finish.stamp: $$($(1)_DIR)/5_3_eco.odb FORCE
 	$$(call stamp,$$< flow/finish.tcl,TOP)
@@ -200,69 +199,17 @@ mend22: $(MEND22_DIR)/views.done
 mend31: $(MEND31_DIR)/views.done
 mend41: $(MEND41_DIR)/views.done
 
-# ECO WITH NEW CELLS ON 1.1
-# The gates are new cells placed by their pins with every base cell locked. The ECO stage of 1.0 then repairs
-# against the model's constraints with the hold margin of 1.1 and routes what it touched.
-$(MEND12_DIR)/netlist.stamp: eco1 FORCE
-	$(call stamp,$(MEND12_START) $(MEND12_NETLIST) $(MEND_NETLIST_FILES),NUM_TABLES_1_2)
+# NEW RUN OF 1.2
+# The flow of 1.0 on the mended 1.1 sources, in the outline and pins of 1.0, so its abstract must equal 1.0's.
+# make mend12-STAGE runs it to one stage.
+mend12-%: $(MEND12_SOURCE)/design.json FORCE
+	$(MEND12_MAKE) $*
 
-NUM_TABLES_1_2 = 5
-
-$(MEND12_DIR)/eco_netlist.v: $(MEND12_DIR)/netlist.stamp
-	$(call mend_netlist,$(MEND12_START),$@,$(NUM_TABLES_1_2),--flat,$(MEND12_NETLIST))
-
-$(MEND12_DIR)/cells.stamp: $(MEND12_DIR)/eco_netlist.v FORCE
-	$(call stamp,$(MEND12_START) $(MEND12_NETLIST) scripts/eco_cells.py,\
-	  $(LIB_VARS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER CELL_PADDING FILL_CELLS)
-
-$(MEND12_DIR)/5_2_detail_route.odb: $(MEND12_DIR)/cells.stamp
-	$(call mend_json,$(MEND12_NETLIST),$(MEND12_DIR)/eco_netlist.json)
-	BUILD_DIR=$(MEND12_DIR) ECO_START=$(MEND12_START) ECO_NETLIST_JSON=$(MEND12_DIR)/eco_netlist.json ECO_PATCHED=$@ \
-	  $(MEND_CELLS) > $(MEND12_DIR)/cells.log 2>&1 \
-	  || { grep "^ECO" $(MEND12_DIR)/cells.log; tail -20 $(MEND12_DIR)/cells.log; exit 1; }
-	@grep "^ECO [a-z]*:" $(MEND12_DIR)/cells.log
-
-$(MEND12_DIR)/eco.stamp: $(MEND12_DIR)/5_2_detail_route.odb $(MEND12_DIR)/func_model.sdc FORCE
-	$(call stamp,$(MEND12_DIR)/5_2_detail_route.odb $(MEND12_DIR)/func_model.sdc flow/eco.tcl flow/corners.tcl \
-	  $(TIMING_FILES),$(ECO1_VARS))
-
-$(MEND12_DIR)/5_3_eco.odb: $(MEND12_DIR)/eco.stamp $(CORNER_LIBS)
-	BUILD_DIR=$(MEND12_DIR) FUNC_SDC=$(MEND12_DIR)/func_model.sdc ECO_HOLD_MARGIN_PS=$(ECO1_HOLD_MARGIN_PS) \
-	  ECO_STEP=measure $(OPENROAD) flow/eco.tcl > $(MEND12_DIR)/eco_before.log 2>&1 \
-	  || { tail -30 $(MEND12_DIR)/eco_before.log; exit 1; }
-	$(call sdc_check,$(MEND12_DIR)/eco_before.log)
-	BUILD_DIR=$(MEND12_DIR) FUNC_SDC=$(MEND12_DIR)/func_model.sdc ECO_HOLD_MARGIN_PS=$(ECO1_HOLD_MARGIN_PS) \
-	  ECO_STEP=repair $(OPENROAD) flow/eco.tcl > $(MEND12_DIR)/eco.log 2>&1 || { tail -30 $(MEND12_DIR)/eco.log; exit 1; }
-	$(call sdc_check,$(MEND12_DIR)/eco.log)
-	@grep -h "^ECO" $(MEND12_DIR)/eco_before.log $(MEND12_DIR)/eco.log
-
-$(MEND12_DIR)/finish.stamp: $(MEND12_DIR)/5_3_eco.odb FORCE
-	$(call stamp,$< flow/finish.tcl,TOP)
-
-$(MEND12_DIR)/6_final.odb: $(MEND12_DIR)/finish.stamp
-	BUILD_DIR=$(MEND12_DIR) $(OPENROAD) flow/finish.tcl > $(MEND12_DIR)/finish.log 2>&1 \
-	  || { tail -30 $(MEND12_DIR)/finish.log; exit 1; }
-	@grep "^FINISH" $(MEND12_DIR)/finish.log
-
-$(MEND12_DIR)/klayout.lyt: $(BUILD_DIR)/klayout.lyt
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(MEND12_DIR)/6_final.gds: $(MEND12_DIR)/6_final.odb $(MEND12_DIR)/klayout.lyt flow/layout_units.py flow/layout_picture.py
-	$(call mend_gds,$(MEND12_DIR))
-
-$(MEND12_DIR)/1_synth.v: $(MEND12_SOURCE)/design.json FORCE
-	$(MEND12_MAKE) synth
-
-$(MEND12_DIR)/views.done: $(MEND12_DIR)/6_final.gds $(MEND12_DIR)/1_synth.v $(VIEWS_DIR)/views.stamp
-	rm -f $(MEND12_DIR)/views/views.stamp
-	$(MEND12_MAKE) -o $(MEND12_DIR)/6_final.gds views
+mend12: $(MEND12_SOURCE)/design.json $(VIEWS_DIR)/views.stamp FORCE
+	$(MEND12_MAKE) views
 	diff -u $(VIEWS_DIR)/$(TOP).lef $(MEND12_DIR)/views/$(TOP).lef > $(MEND12_DIR)/views/lef.diff \
-	  || { head -20 $(MEND12_DIR)/views/lef.diff; echo "the abstract differs from that of 1.0"; exit 1; }
-	@echo "ECO abstract: $(MEND12_DIR)/views/$(TOP).lef equals $(VIEWS_DIR)/$(TOP).lef"
-	touch $@
-
-mend12: $(MEND12_DIR)/views.done
+	  || { head -20 $(MEND12_DIR)/views/lef.diff; echo "the abstract of 1.2 differs from that of 1.0"; exit 1; }
+	@echo "1.2 abstract: $(MEND12_DIR)/views/$(TOP).lef equals $(VIEWS_DIR)/$(TOP).lef"
 
 # SELF-TEST
 # The ECO script must refuse a change whose taken pin is not on the net it names (the faulty change of the 2.1
@@ -274,12 +221,12 @@ MEND_BROKEN_DIR = build/checks/selftest/mend
 mend-selftest:
 	@mkdir -p $(MEND_BROKEN_DIR)
 	$(call mend_json,tests/cases/eco_broken/eco.v,$(MEND_BROKEN_DIR)/eco.json)
-	@if BUILD_DIR=$(MEND_BROKEN_DIR) ECO_SPARES=1 ECO_START=$(SPARE_DIR)/6_final.odb \
+	@if BUILD_DIR=$(MEND_BROKEN_DIR) ECO_START=$(SPARE_DIR)/6_final.odb \
 	  ECO_NETLIST_JSON=$(MEND_BROKEN_DIR)/eco.json ECO_PATCHED=$(MEND_BROKEN_DIR)/patched.odb \
-	  $(MEND_CELLS) > $(MEND_BROKEN_DIR)/cells.log 2>&1; then \
+	  $(MEND_ROUTE) > $(MEND_BROKEN_DIR)/route.log 2>&1; then \
 	  echo "mend-selftest: the ECO script passed a faulty change"; exit 1; fi
-	@grep -q "^ECO ERROR: output follow_tage: .* is on .*, not on the net of" $(MEND_BROKEN_DIR)/cells.log \
-	  || { tail -5 $(MEND_BROKEN_DIR)/cells.log; echo "mend-selftest: the ECO script failed for another reason"; exit 1; }
+	@grep -q "^ECO ERROR: output follow_tage: .* is on .*, not on the net of" $(MEND_BROKEN_DIR)/route.log \
+	  || { tail -5 $(MEND_BROKEN_DIR)/route.log; echo "mend-selftest: the ECO script failed for another reason"; exit 1; }
 	@if $(MAKE) -s mend-netlist-diff MEND_SELFTEST_OUTPUT=$(MEND_BROKEN_DIR)/netlist.v > $(MEND_BROKEN_DIR)/diff.log 2>&1; then \
 	  echo "mend-selftest: the netlist of 4.0 passed as that of 3.1"; exit 1; fi
 	@grep -q "eco/10_write_enable_3_1.v differs from the netlist written from $(MEND41_START)" $(MEND_BROKEN_DIR)/diff.log \
@@ -288,16 +235,17 @@ mend-selftest:
 
 .PHONY: mend-netlist-diff
 mend-netlist-diff:
-	$(call mend_netlist,$(MEND41_START),$(MEND_SELFTEST_OUTPUT),$(MEND41_TABLES),,$(MEND31_NETLIST))
+	$(call mend_netlist,$(MEND41_START),$(MEND_SELFTEST_OUTPUT),$(MEND41_TABLES),$(MEND31_NETLIST))
 
 # OWN CHECKS
-# As on each base, with the directed write-enable run on the routed netlist. The chains are those of the base.
+# As on each base, with the directed write-enable run on the routed netlist. The ECOs keep the base's chains,
+# and its cells and places, so the floorplan check of 3.0 and 4.0 stands for 3.1 and 4.1.
 mend12-checks:
 	DESIGN_JSON=$(MEND12_SOURCE)/design.json $(MEND12_CHECKS) scripts/xcheck.sh
-	$(MEND12_CHECKS) python3 scripts/scan_shift.py
+	$(MEND12_CHECKS) python3 scripts/scan_shift.py --chains $(MEND12_DIR)/scan_chains.txt
 	$(MEND12_CHECKS) python3 scripts/clock_report.py
 	$(MEND12_CHECKS) openroad -python -no_init -exit scripts/cell_report.py
-	$(MEND12_MAKE) -o $(MEND12_DIR)/6_final.gds readback-selftest handoff-sdc-check handoff-mode-sdc-check \
+	$(MEND12_MAKE) -o $(MEND12_DIR)/6_final.gds check-floorplan readback-selftest handoff-sdc-check \
 	  handoff-sdc-selftest
 	$(MAKE) write-enable-gates NETLIST=$(MEND12_DIR)/6_final.v
 
@@ -316,8 +264,7 @@ mend31-checks:
 	$(MEND31_CHECKS) python3 scripts/scan_shift.py --chains $(COMPACT_DIR)/scan_chains.txt
 	$(MEND31_CHECKS) python3 scripts/clock_report.py
 	$(MEND31_CHECKS) openroad -python -no_init -exit scripts/cell_report.py
-	$(MEND31_MAKE) -o $(MEND31_DIR)/6_final.gds check-floorplan readback-selftest handoff-sdc-check \
-	  handoff-sdc-selftest
+	$(MEND31_MAKE) -o $(MEND31_DIR)/6_final.gds readback-selftest handoff-sdc-check handoff-sdc-selftest
 	$(MAKE) weak-clear-gates NETLIST=$(MEND31_DIR)/6_final.v
 	$(MAKE) write-enable-gates NETLIST=$(MEND31_DIR)/6_final.v
 
@@ -326,8 +273,7 @@ mend41-checks:
 	$(MEND41_CHECKS) python3 scripts/scan_shift.py --chains $(SMALL_DIR)/scan_chains.txt
 	$(MEND41_CHECKS) python3 scripts/clock_report.py
 	$(MEND41_CHECKS) openroad -python -no_init -exit scripts/cell_report.py
-	$(MEND41_MAKE) -o $(MEND41_DIR)/6_final.gds check-floorplan readback-selftest handoff-sdc-check \
-	  handoff-sdc-selftest
+	$(MEND41_MAKE) -o $(MEND41_DIR)/6_final.gds readback-selftest handoff-sdc-check handoff-sdc-selftest
 	$(MAKE) weak-clear-small-gates NETLIST=$(MEND41_DIR)/6_final.v
 	$(MAKE) table-write-small-gates NETLIST=$(MEND41_DIR)/6_final.v
 	$(MAKE) write-enable-gates NETLIST=$(MEND41_DIR)/6_final.v

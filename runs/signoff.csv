@@ -50,6 +50,74 @@ vbp_1000_spare,setup_slack_ns,0.04047
 vbp_1000_spare,synth_cells,12482
 vbp_1000_spare,timed_endpoints,12206
 vbp_1000_spare,wire_length_um,147813
+vbp_1_2,bench_fetch_to_final_cycles,5
+vbp_1_2,bench_flush_to_prediction_cycles,2
+vbp_1_2,bench_predictions_per_kcycle,1000
+vbp_1_2,bench_trained_blocks_per_kcycle,1000
+vbp_1_2,cell_area_um2,1999.76
+vbp_1_2,core_area_um2,20943.6
+vbp_1_2,die_area_um2,21573.4
+vbp_1_2,excepted_endpoints,880
+vbp_1_2,exceptions,12
+vbp_1_2,hold_slack_ns,0.008144
+vbp_1_2,max_delays_ns,1
+vbp_1_2,period_ns,1.111
+vbp_1_2,power_mw,81.1586
+vbp_1_2,setup_slack_ns,0.037231
+vbp_1_2,synth_cells,10733
+vbp_1_2,timed_endpoints,12118
+vbp_1_2,wire_length_um,156268
+vbp_2_2,bench_fetch_to_final_cycles,5
+vbp_2_2,bench_flush_to_prediction_cycles,2
+vbp_2_2,bench_predictions_per_kcycle,1000
+vbp_2_2,bench_trained_blocks_per_kcycle,1000
+vbp_2_2,cell_area_um2,2214.82
+vbp_2_2,core_area_um2,20943.6
+vbp_2_2,die_area_um2,21573.4
+vbp_2_2,excepted_endpoints,880
+vbp_2_2,exceptions,12
+vbp_2_2,hold_slack_ns,0.008189
+vbp_2_2,max_delays_ns,1
+vbp_2_2,period_ns,1
+vbp_2_2,power_mw,89.6527
+vbp_2_2,setup_slack_ns,0.040311
+vbp_2_2,synth_cells,12851
+vbp_2_2,timed_endpoints,12206
+vbp_2_2,wire_length_um,150255
+vbp_3_1,bench_fetch_to_final_cycles,5
+vbp_3_1,bench_flush_to_prediction_cycles,2
+vbp_3_1,bench_predictions_per_kcycle,1000
+vbp_3_1,bench_trained_blocks_per_kcycle,1000
+vbp_3_1,cell_area_um2,2268.06
+vbp_3_1,core_area_um2,17346.7
+vbp_3_1,die_area_um2,17927.6
+vbp_3_1,excepted_endpoints,880
+vbp_3_1,exceptions,12
+vbp_3_1,hold_slack_ns,0.0091
+vbp_3_1,max_delays_ns,1
+vbp_3_1,period_ns,1
+vbp_3_1,power_mw,89.8323
+vbp_3_1,setup_slack_ns,0.004357
+vbp_3_1,synth_cells,12851
+vbp_3_1,timed_endpoints,12206
+vbp_3_1,wire_length_um,166844
+vbp_4_1,bench_fetch_to_final_cycles,5
+vbp_4_1,bench_flush_to_prediction_cycles,2
+vbp_4_1,bench_predictions_per_kcycle,1000
+vbp_4_1,bench_trained_blocks_per_kcycle,1000
+vbp_4_1,cell_area_um2,1864.3
+vbp_4_1,core_area_um2,12485.1
+vbp_4_1,die_area_um2,12973.9
+vbp_4_1,excepted_endpoints,752
+vbp_4_1,exceptions,12
+vbp_4_1,hold_slack_ns,0.008023
+vbp_4_1,max_delays_ns,1
+vbp_4_1,period_ns,1
+vbp_4_1,power_mw,62.7494
+vbp_4_1,setup_slack_ns,0.020111
+vbp_4_1,synth_cells,10284
+vbp_4_1,timed_endpoints,10062
+vbp_4_1,wire_length_um,116307
 vbp_compact,bench_fetch_to_final_cycles,5
 vbp_compact,bench_flush_to_prediction_cycles,2
 vbp_compact,bench_predictions_per_kcycle,1000
