@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, a second time later from the same two documents, and the floorplan that replaced the first outline was reviewed once more from the requirements and its section of the plan (R19 to R26). The functional change of release 1.1 was reviewed before its patch from the requirements, the change request and the affected sections of the plan and the interface (E1 to E9). H1 to H3 are faults of the 1.0 hand-off views, fixed in 1.1. D1 to D3 are faults found in the first plan of the compact derivative (release 3.0). T1 to T4 are faults found in the first plan of the three-table derivative (release 4.0). Each finding below was shown with a failing case. The table keeps the case, its severity, what was changed (or why nothing was), and the test or run that covers it. Bench runs are the plusargs entries of ``tb/vbp_tb.sv``, and flow reports are in ``runs/``.
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, a second time later from the same two documents, and the floorplan that replaced the first outline was reviewed once more from the requirements and its section of the plan (R19 to R26). The functional change of release 1.1 was reviewed before its patch from the requirements, the change request and the affected sections of the plan and the interface (E1 to E9). H1 to H3 are faults of the 1.0 hand-off views, fixed in 1.1. D1 to D3 are faults found in the first plan of the compact derivative (release 3.0). T1 to T4 are faults found in the first plan of the three-table derivative (release 4.0). M1 to M6 are the write-expansion fault of every release up to 4.0 and the findings of its mend in releases 1.2, 2.2, 3.1 and 4.1. Each finding below was shown with a failing case, except M2, which was found by reading the RTL and which no input reaches. The table keeps the case, its severity, what was changed (or why nothing was), and the test or run that covers it. Bench runs are the plusargs entries of ``tb/vbp_tb.sv``, and flow reports are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -357,3 +357,48 @@ The change of release 2.1 leaves a branch to TAGE while TAGE answers if its prov
      - medium
      - ``scripts/region_study.py --regions compact`` measures 3.0 by the floorplan check's regions, with cells by unit, routing demand, the hold buffers of the value inputs and the value fold's steps (``make compact-region-study``). Without the option its output on 2.1 is unchanged.
      - The plan's table of 3.0's regions, units and steps (``plan.rst``, Three-table outline), from the 3.0 release build. The study fails on a missing database.
+
+Write-enable mend of releases 1.2, 2.2, 3.1 and 4.1
+---------------------------------------------------
+
+A branch whose valid bit is 0 trains nothing (``interface.rst``, Retire and training), and the core may give it any offset, the valid branch's bits [5:1] among them. The write expansion of the chooser took the value of a counter from branch 0 wherever branch 0 selected it, whatever branch 0's enable, so with branch 1 valid and branch 0 on the same counter, branch 0's value (h-1 from the empty entry it looked up) was written under branch 1's mask. Every release from 1.0 to 4.0 has it. M1 to M6 are the findings of the mend and of its ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 6 32 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Branch 1 valid at offset 25 with retire_taken 1 and TAGE 0, branch 0 invalid at offset 24 or 25 with retire_taken 1. From the fourth round the chooser counter stays at 0, so final_taken[1] and final_override[1] stay 0 where the rules give 1.
+     - high
+     - ``eco/07_write_enable.patch``: a counter takes branch 0's value only where branch 0's write is enabled for it, and branch 1's elsewhere.
+     - ``tests/directed/vbp_write_enable_tb.sv`` (``make write-enable-rtl``, ``write-enable-gates``) in 16 cases: either branch valid, the other on the same bits [5:1] at an equal offset or one differing in bit 0, each value of its retire_taken and retire_tage_taken bits. It fails in cases 10, 11, 14 and 15 on the 2.1 and 4.0 sources (``make mend-write-enable-rtl``) and passes on the mended ones and on every mended layout. It is an extra bench of each mended configuration.
+   * - M2
+     - The table write expansion has the same form. It is safe only because the two entries of a block always differ, which the ports cannot break, so no case reaches it.
+     - low
+     - The same patch mends it bit by bit: each bit of an entry takes branch 0's value only where branch 0's mask bit is set. Nothing at the ports changes.
+     - Sign-off's equiv and rtl checks on each mended layout against the patched sources. No run can show it, since no input reaches it.
+   * - M3
+     - The registers of the held updates sit in the training unit and drive the write expansion of each table through one inverter near the table, so a change tapped at the registers reroutes nets that run on M5 to M7 across the block.
+     - medium
+     - ``scripts/eco_mend_netlist.py`` taps and takes the net that the write expansion reads, behind any chain of single inverters or buffers, and leaves hold buffers that lead only to a scan input on the register.
+     - The generator's listing of each tapped net with its layers. It stops on a register that feeds a register, or a repeater that leads to both logic and a scan input.
+   * - M4
+     - Each mux replaces a branch-0 bit at its loads in the loads' polarity, and the registers give QN. A gate of the wrong polarity would pass the bench on many cases and fail the equivalence check only at layout.
+     - medium
+     - The generator counts the inversions from each register to its local net, adds an inverter where the two data inputs differ, and follows each AOI22 or OAI22 with an inverter.
+     - Sign-off's equiv check, which compares each macro's write data against the patched synthesis.
+   * - M5
+     - With 80 to 130 changed nets, the router of the 2.1 procedure, which holds every other wire fixed, ended with violations against held wiring that its rounds could not clear (six on 4.0, then four, then corner spacing between two new nets).
+     - medium
+     - The spares are connected by ``scripts/eco_spare_route.py``, and the changed nets are routed by the flow's router on the base's wiring, which may move neighbouring wires up to M7. The frozen tables keep cells, places, pins, outline, clock tree and the supply layers M8 and M9.
+     - Sign-off's frozen check with the goals on cells and rerouted nets, and drc, lvs and routing.
+   * - M6
+     - Release 1.1 has no spares, and its flat synthesis maps the history fold by another XOR tree whenever other logic changes. An ECO of 75 new cells on the routed 1.1 met timing with no repair, but sign-off's equivalence with the resynthesized mended sources left history[0] undecided, with or without a longer time-out.
+     - medium
+     - Release 1.2 is a new run of the 1.0 flow on the mended 1.1 sources, whose layout comes from the same synthesis that equiv compares it with.
+     - Sign-off of ``vbp_1_2`` (equiv, rtl and every other check).

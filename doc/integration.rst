@@ -3,7 +3,84 @@ Integration
 
 VBP reaches core assembly as one flat hard block, ``vbp``, in ASAP7. Its outline is an L that wraps the north-east notch where TAGE sits, and it holds 24 fakeregfile_128x64 macros. Signals use M1 to M7, and the supply comes in on M8 and M9. Its ports and registers are specified in the interface specification (``interface.rst``) and its structure in the plan (``plan.rst``). These notes give what the core needs to place, connect, clock and time the block.
 
-The block comes in two speed grades with one abstract: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0 and 2.1). Release 4.0 is 2.1 with three tables in place of five, in a smaller outline with an abstract of its own, described first below, and release 3.0 is 2.1 in the compact outline with an abstract of its own. Release 2.1 is the 1.0 GHz grade with spare cells and one more rule at the ports, described below. Release 1.1 changed one rule at the ports: when tage_valid is low in t+4, every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken (``interface.rst``, Prediction). tage_valid may therefore be low in t+4 of a block in 1.1. Nothing else changes at the ports. The change was made as an ECO on the routed 1.0 layout (``runs/12_eco_1_1.rst``): 39 cells added, 16 removed, no cell moved, pins, outline and clock tree unchanged, and the abstract is the same file as 1.0's. The 1.1 views also fix three faults of the 1.0 views (H1 to H3 in ``design_review.rst``), described below.
+The block comes in two speed grades with one abstract: clk_core at 900 MHz (releases 1.0, 1.1 and 1.2) and at 1.0 GHz (releases 2.0, 2.1 and 2.2). Releases 1.2, 2.2, 3.1 and 4.1 are 1.1, 2.1, 3.0 and 4.0 with the write-enable mend, described first below, and each drops into the place of the release it mends. Release 4.0 is 2.1 with three tables in place of five, in a smaller outline with an abstract of its own, described first below, and release 3.0 is 2.1 in the compact outline with an abstract of its own. Release 2.1 is the 1.0 GHz grade with spare cells and one more rule at the ports, described below. Release 1.1 changed one rule at the ports: when tage_valid is low in t+4, every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken (``interface.rst``, Prediction). tage_valid may therefore be low in t+4 of a block in 1.1. Nothing else changes at the ports. The change was made as an ECO on the routed 1.0 layout (``runs/12_eco_1_1.rst``): 39 cells added, 16 removed, no cell moved, pins, outline and clock tree unchanged, and the abstract is the same file as 1.0's. The 1.1 views also fix three faults of the 1.0 views (H1 to H3 in ``design_review.rst``), described below.
+
+Releases 1.2, 2.2, 3.1 and 4.1
+------------------------------
+
+Releases 1.0 to 4.0 can write a value computed for an invalid branch into the chooser counter of the valid branch of the same block, when the invalid branch's offset has the same bits [5:1] and its retire_taken bit disagrees with the direction it looked up (M1 in ``design_review.rst``). The core may present any offset for an invalid branch, so this breaks the rule that an invalid branch trains nothing (``interface.rst``, Retire and training). Releases 1.2, 2.2, 3.1 and 4.1 carry the mend, and 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 do not.
+
+2.2, 3.1 and 4.1 are metal-only ECOs on the routed databases of the releases they mend, so each keeps that release's abstract (``vbp.lef``, the same file, which make checks by a diff), pins, outline, supply straps, clock tree, scan chains and register map, and drops into its place with no change at the core. Only the wiring to the write data of the chooser and table macros changes. 1.2 is a new layout of the mended 1.1 sources by the flow of 1.0, with the pins, outline, supply and abstract of 1.0 and 1.1, so it drops into their place too, but its cells, clock tree and scan chains are its own. The views are built by the same rules as every other release's, into ``build/vbp_1_2/views/``, ``build/vbp_2_2/views/``, ``build/vbp_3_1/views/`` and ``build/vbp_4_1/views/``, and the timing models of each follow its own layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Mends
+     - Grade and tables
+     - ECO
+     - Directory
+   * - 1.2
+     - 1.1
+     - 900 MHz, five tables
+     - none, a new run of the 1.0 flow
+     - ``build/vbp_1_2``
+   * - 2.2
+     - 2.1
+     - 1.0 GHz, five tables
+     - 46 spares, metal only
+     - ``build/vbp_2_2``
+   * - 3.1
+     - 3.0
+     - 1.0 GHz, five tables, compact outline
+     - 45 spares, metal only
+     - ``build/vbp_3_1``
+   * - 4.1
+     - 4.0
+     - 1.0 GHz, three tables
+     - 29 spares, metal only
+     - ``build/vbp_4_1``
+
+The mux adds two gates to the write data of each table and the chooser, whose paths have slack to spare. The worst setup and hold in the views of 2.2, 3.1 and 4.1 (``summary.txt``) are within 0.2 ps of their bases', and their clock tree, supply and scan chains are their bases' (``runs/25_write_enable.rst``). The figures of the four below are from their sign-off runs and views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 2.2
+     - 3.1
+     - 4.1
+   * - Setup at SS (period)
+     - +37.2 ps (1.111 ns)
+     - +40.3 ps (1.000 ns)
+     - +4.4 ps
+     - +20.1 ps
+   * - Hold at FF, and under the model's constraints (estimate)
+     - +8.1 ps, 7.6 ps
+     - +8.2 ps, 8.2 ps
+     - +9.1 ps, 8.2 ps
+     - +8.0 ps, 7.7 ps
+   * - clk_core insertion and skew at SS (estimate)
+     - 263.1 ps, 33.0 ps
+     - those of 2.1
+     - those of 3.0
+     - those of 4.0
+   * - Static IR drop, VDD and VSS (estimate)
+     - 1.40%, 1.41%
+     - 1.37%, 1.23%
+     - 1.55%, 1.29%
+     - 1.74%, 1.42%
+   * - Power at TT (estimate)
+     - 81.16 mW
+     - 89.65 mW
+     - 89.83 mW
+     - 62.75 mW
+   * - Scan chains
+     - 12, 2,099 stages, its own order
+     - those of 2.1
+     - those of 3.0
+     - those of 4.0
 
 Release 4.0
 -----------

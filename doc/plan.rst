@@ -373,6 +373,21 @@ A change to the spare base is written as a short gate-level netlist in ``eco/`` 
 
 Every changed net is routed again whole, so a tapped net that is wired above M4 in the base would change those layers too. The mapping script lists such nets, and such a change should tap a local copy of the signal instead. Hold or slew that a change breaks is fixed by adding spare buffers or HB1xp67 delay cells to the change's netlist.
 
+Write-enable mend (releases 1.2, 2.2, 3.1 and 4.1)
+--------------------------------------------------
+
+The mend (``eco/07_write_enable.patch``) changes only the write expansions of the chooser and the tables, so the spare bases of 2.1, 3.0 and 4.0 get it as a metal-only ECO and keep their abstract, pins, outline, clock tree and every cell in its place. In the base, each held update bit of branch 0 is a scan flop whose QN reaches the write expansion of its unit through one inverter that stands by the unit. ``scripts/eco_mend_netlist.py`` reads the routed base and writes the change in the form of a metal-only change, one mux a bit:
+
+- For the chooser's two counter bits and each table's three counter bits and useful bit, the net that the write expansion reads (behind any chain of single inverters or buffers from the register) is tapped for branch 0 and branch 1, and the loads of branch 0's net are taken by the mux. Hold buffers that lead only to the next scan input stay on the register.
+- The select is branch 0's enable of that field: the chooser enable for the chooser, the counter enable and the useful enable for a table. Where the enable's chain ends on an inverter, the inverter's input net gives the other polarity at the same place, and otherwise one inverter does. A first mapping on 2.1 with an inverter for every select ran out of inverters near table 5, took them 30 to 45 um away and missed setup by 12.2 ps at SS.
+- Each mux is an AOI22 or an OAI22 (taken in turn, since each spare cluster has one of each) and an inverter, with another inverter where the two data nets come in opposite polarity.
+
+Five tables give 22 muxes on 11 selects, 46 gates on 2.1 and 45 on 3.0. Three tables give 14 muxes on 7 selects, 29 gates on 4.0. The netlist of each base is committed in ``eco/`` (08 to 11), and make writes it again from the base and stops where it differs. Per-module synthesis of the spare bases keeps the held update registers as ``u_train.chooser_update`` and ``u_train.table_update``.
+
+``scripts/eco_spare_route.py`` makes the change in one session: each gate takes the nearest free spare of its type, as ``eco_spares.py`` maps them, every changed net loses its wiring, and the flow's router routes it on the base's wiring at a fixed four threads. The route of 2.1's procedure, with every other net held fixed, was tried first on 4.0 and could not end clean (M5 in ``design_review.rst``).
+
+Release 1.1 has no spares, and its flat synthesis maps the history fold by a different XOR tree whenever other logic changes, so an ECO on it leaves sign-off's equivalence with the resynthesized sources undecided (M6). Release 1.2 is therefore the flow of 1.0 run on the mended 1.1 sources, with 1.0's floorplan, pins and supply.
+
 Compact outline (release 3.0)
 -----------------------------
 

@@ -536,3 +536,53 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 1864
      - 24_release_4_0
+   * - mend-1 (4.0, held-wire route of 2.1's procedure)
+     - 3
+     - metal-only ECO route on M2 to M6, stopped with 6 router violations against held wiring
+     - 
+     - 
+     - 
+     - 
+     - 6
+     - 
+     - 25_write_enable
+   * - mend-2 (2.1, 3.0, 4.0, flow's router, first netlists)
+     - 5
+     - metal-only ECOs routed and their views; 2.2 missed setup at SS (figures of 2.2)
+     - -12.2
+     - -42.6
+     - +8.2
+     - 0
+     - 0
+     - 
+     - 25_write_enable
+   * - mend-3 (2.2, 3.1, 4.1)
+     - 5
+     - SIGNOFF PASS vbp_2_2, vbp_3_1 and vbp_4_1 (figures of 2.2)
+     - +40.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 2215
+     - 25_write_enable
+   * - mend12-eco (ECO of 75 new cells on 1.1)
+     - 5
+     - sign-off failed equiv only: history[0] undecided (timed at 1.111 ns)
+     - +55.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 
+     - 25_write_enable
+   * - mend12-run (new run of 1.0's flow on the mended 1.1 sources)
+     - 5
+     - SIGNOFF PASS vbp_1_2 (timed at 1.111 ns)
+     - +37.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2000
+     - 25_write_enable

@@ -1,6 +1,6 @@
 # Baikonur-VBP
 
-Baikonur-VBP is a value-correlated branch predictor that sits beside a server core's TAGE predictor. Every clk_core cycle it looks up one 64-byte fetch block with up to two conditional branches in five tagged tables (three in release 4.0), indexed by hashes of the block address and a 48-bit history of load and compare values, and a chooser takes its direction or TAGE's at the override stage. Every cycle it trains on one retired block. It comes in two speed grades: clk_core at 900 MHz (releases 1.0 and 1.1) and at 1.0 GHz (releases 2.0, 2.1, 3.0 and 4.0). It is one flat ASAP7 block, `vbp`, with 24 fakeregfile_128x64 two-port macros (16 in release 4.0) in an L-shaped outline around TAGE, and an AHB-Lite port on a 400 MHz hclk for its enable, hash seeds, table clear and event counters. Releases 1.0 to 2.1 share one outline, 147.42 x 146.34 um with the notch corner at (68.04, 73.98) um. Release 3.0 is 2.1 in a compact outline of 156.60 x 114.48 um with the notch corner at (35.64, 78.30) um, 16.9% smaller, for a die with 64 of them. Release 4.0 is 2.1 with three tables in place of five, for a smaller core, in an outline of 105.84 x 122.58 um with the notch corner at (31.86, 80.46) um, 27.6% smaller than 3.0.
+Baikonur-VBP is a value-correlated branch predictor that sits beside a server core's TAGE predictor. Every clk_core cycle it looks up one 64-byte fetch block with up to two conditional branches in five tagged tables (three in release 4.0), indexed by hashes of the block address and a 48-bit history of load and compare values, and a chooser takes its direction or TAGE's at the override stage. Every cycle it trains on one retired block. It comes in two speed grades: clk_core at 900 MHz (releases 1.0 to 1.2) and at 1.0 GHz (releases 2.0 to 4.1). It is one flat ASAP7 block, `vbp`, with 24 fakeregfile_128x64 two-port macros (16 in release 4.0) in an L-shaped outline around TAGE, and an AHB-Lite port on a 400 MHz hclk for its enable, hash seeds, table clear and event counters. Releases 1.0 to 2.1 share one outline, 147.42 x 146.34 um with the notch corner at (68.04, 73.98) um. Release 3.0 is 2.1 in a compact outline of 156.60 x 114.48 um with the notch corner at (35.64, 78.30) um, 16.9% smaller, for a die with 64 of them. Release 4.0 is 2.1 with three tables in place of five, for a smaller core, in an outline of 105.84 x 122.58 um with the notch corner at (31.86, 80.46) um, 27.6% smaller than 3.0. Releases 1.2, 2.2, 3.1 and 4.1 are 1.1, 2.1, 3.0 and 4.0 with the write-enable mend, and are the ones to use.
 
 ![Routed layout of release 4.0 (run small-1): the three-table L with the notch for TAGE, the four macro columns labelled by table and bank, the value strip under them, the west arm of logic, the standard cells coloured by the unit of the registers they feed, the clock tree and hold buffers in their own colours, and the 18 spare-cell clusters in green; wires, taps and fill are not drawn](runs/layout_small.png)
 
@@ -10,7 +10,9 @@ Baikonur-VBP is a value-correlated branch predictor that sits beside a server co
 
 The pictures of release 2.0 (run grade-2) and release 1.1 (run eco1-dev) are `runs/layout_1000.png` and `runs/layout.png`. All are written by `flow/layout_picture.py` in the GDS step.
 
-Release 4.0 is the current one: the logic and ports of 2.1 at three tables in the smallest outline, with an abstract of its own. `make signoff` from a clean checkout of its release commit 203354e gave SIGNOFF PASS for all seven configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base), `vbp_eco2` (2.1), `vbp_compact` (3.0) and `vbp_small` (4.0), with the project's own checks passing on every database, and `signoff run --release` passed on all seven (`runs/24_release_4_0.rst`). The same run rebuilt 1.0 to 3.0 with the DEF and netlist of a clean build of 3.0's record commit 7e3eb88 on this machine (run ref-3.0). Nothing is open in `signoff/pending`.
+Releases 1.2, 2.2, 3.1 and 4.1 are the current ones: 1.1, 2.1, 3.0 and 4.0 with the write-enable mend (below), each with the abstract of the release it mends. On a build of the seven earlier configurations from an empty folder on this machine, `make mend` and `signoff run` gave SIGNOFF PASS for `vbp_1_2`, `vbp_2_2`, `vbp_3_1` and `vbp_4_1`, and the own checks passed on all four (`runs/25_write_enable.rst`). No clean `make signoff` of the whole tree was run for them, and `signoff run --release` was not run on them.
+
+Release 4.0 is the logic and ports of 2.1 at three tables in the smallest outline, with an abstract of its own. `make signoff` from a clean checkout of its release commit 203354e gave SIGNOFF PASS for all seven configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base), `vbp_eco2` (2.1), `vbp_compact` (3.0) and `vbp_small` (4.0), with the project's own checks passing on every database, and `signoff run --release` passed on all seven (`runs/24_release_4_0.rst`). The same run rebuilt 1.0 to 3.0 with the DEF and netlist of a clean build of 3.0's record commit 7e3eb88 on this machine (run ref-3.0). Nothing is open in `signoff/pending`.
 
 Release 3.0 is the logic and ports of 2.1 in the compact outline, with an abstract of its own. `make signoff` from a clean checkout of its release commit d71bcdb gave SIGNOFF PASS for all six configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base), `vbp_eco2` (2.1) and `vbp_compact` (3.0), with the project's own checks passing on every database, and `signoff run --release` passed on all six (`runs/22_release_3_0.rst`). The same run rebuilt 1.0 to 2.1 with the DEF and netlist of a clean build of 2.1's record commit on this machine. Nothing is open in `signoff/pending`.
 
@@ -19,6 +21,14 @@ Release 2.1 is the 1.0 GHz grade built again with spare-cell clusters, and one m
 Release 2.0 is the function of release 1.1 with clk_core at 1.000 GHz, the DDR5-8000 memory clock divided by four, laid out anew in the outline, pins and supply straps of 1.0. `make signoff` from a clean checkout of its release commit 4150091 gave SIGNOFF PASS for `vbp`, `vbp_eco1` and `vbp_1000` (`runs/16_release_2_0.rst`).
 
 Release 1.1 changed one rule at the ports: when TAGE gives no answer for a block (tage_valid low in t+4), every valid branch with a provider takes VBP's direction with final_override set, where 1.0 fell back to not taken. It was made as an ECO on the signed-off 1.0 layout, and its hand-off views fix three faults of 1.0's. `make signoff` from a clean checkout of its release commit d420e3f gave SIGNOFF PASS for `vbp` (1.0) and `vbp_eco1` (1.1), and `signoff run --release` passed on both (`runs/13_release_1_1.rst`).
+
+## Releases 1.2, 2.2, 3.1 and 4.1
+
+Releases 1.0 to 4.0 can write into the chooser counter of a block's valid branch the value computed for its invalid branch, when the two offsets have the same bits [5:1] (M1 in `doc/design_review.rst`). `eco/07_write_enable.patch` mends the chooser's write expansion and the tables' one of the same form, so that a counter or an entry bit takes its value only from the branch whose write is enabled for it. The released sources stay as they are: make applies the patch to copies in `build/vbp_1_2/src`, `build/vbp_2_2/src` (which 3.1 shares) and `build/vbp_4_1/src`, with the patches of the release each one mends. 1.2, 2.2, 3.1 and 4.1 carry the mend, and 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0, which make still builds, do not.
+
+`make mend` builds the four, each with its own sign-off configuration (`signoff/vbp_1_2.toml` to `signoff/vbp_4_1.toml`) under the limits of the release it mends. 2.2, 3.1 and 4.1 are metal-only ECOs on the spares of the routed 2.1, 3.0 and 4.0 databases, with a frozen table on the base: `scripts/eco_mend_netlist.py` writes the change from the base as a gate-level netlist, one AOI22 or OAI22 mux and an inverter for each branch-0 bit that a write expansion reads, on its enable (`doc/plan.rst`, Write-enable mend), and `scripts/eco_spare_route.py` maps it onto the nearest spares and routes it. The netlists stand in `eco/09_write_enable_2_2.v` to `eco/11_write_enable_4_1.v`, and make writes each again from its base and stops where it differs. They keep the base's abstract, pins, clock tree and scan chains, so each drops into its base's place. 1.1 has no spares, and an ECO on it was not proved equal to the resynthesized sources (M6), so 1.2 is a new run of the 1.0 flow on the mended 1.1 sources, with the pins, outline and abstract of 1.0 (`doc/integration.rst`).
+
+The directed run `tests/directed/vbp_write_enable_tb.sv` drives one valid branch and one invalid branch on the same chooser counter in 16 cases. It fails on the sources of 2.1 and 4.0 (`make mend-write-enable-rtl`), passes on the mended sources and on each mended netlist, and is an extra bench of the four configurations. The table half of the mend has no input that reaches it, so only sign-off's equivalence checks cover it (M2). The runs are in `runs/25_write_enable.rst`.
 
 ## Release 4.0
 
@@ -57,6 +67,32 @@ The 1.1 views fix H1 to H3: self-contained SDC files that reproduce sign-off's p
 ## Release 1.0
 
 Release 1.0 is commit fbf8d8f. Its clean `make signoff` ended `SIGNOFF PASS vbp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the four-state run, scan shift, clock report, cell report and read-back self-test passing, and `signoff run signoff/vbp.toml --release` on the same build ended with the same line. Every target in its table below was met. The current rules still build its layout unchanged in `build/vbp/` (the same DEF and netlist), and build its views there by the 1.1 view rules (per-corner SDC files only, since no single register serves every corner on that layout). The views as delivered with 1.0 come from a checkout of fbf8d8f.
+
+## Targets of releases 1.2, 2.2, 3.1 and 4.1
+
+Figures are from the sign-off runs and own checks of `runs/25_write_enable.rst` (`signoff run signoff/vbp_1_2.toml --record` to `vbp_4_1.toml`, `make mend12-checks` to `make mend41-checks`). Every limit is that of the release each one mends. The three ECOs keep the cells, places and clock tree of their bases, so their box, clock, cell-share and scan figures are those of 2.1, 3.0 and 4.0 below, and their IR drop is within 0.01 point of them. 1.2 is a new layout in the outline of 1.0, and its own figures are in the rows marked 1.2 only. Figures that rest on the macro's typical-only view are estimates.
+
+| Target | Specification | 1.2 | 2.2 | 3.1 | 4.1 | Source |
+|---|---|---|---|---|---|---|
+| Setup slack, SS, func | at least 0 | +37.2 ps at 1.111 ns | +40.3 ps at 1.000 ns | +4.4 ps | +20.1 ps | signoff slack |
+| Hold slack at FF | at least 0 | +8.1 ps (estimate) | +8.2 ps (estimate) | +9.1 ps (estimate) | +8.0 ps (estimate) | signoff slack |
+| Hold slack at FF under the model's constraints | at least the flow's 5 ps | 7.6 ps func and shift | 8.2 ps func, 9.4 ps shift | 8.2 ps | 7.7 ps | `TIMING views` in `summary.txt` |
+| Equivalence with the resynthesized mended sources | proved | 2,147 of 2,147 registers | 2,169 of 2,169 | 2,169 of 2,169 | 1,927 of 1,927 | signoff equiv |
+| Equivalence with the mended RTL | proved | 2,180 of 2,182 registers, history[0] and [1] on 64 random runs of 20,000 cycles | 2,183 of 2,185, the same two | 2,183 of 2,185, the same two | 1,937 of 1,937 | signoff rtl |
+| Macro inputs proved equal to the RTL | every one | 3,504 | 3,504 | 3,504 | 2,336 | signoff rtl |
+| Directed write-enable run | pass; fails on the unmended sources | 36 cases on the RTL and the routed netlist | 36 | 36 | 28 | `make mend-write-enable-rtl`, `make mend12-checks` to `mend41-checks` |
+| Mutants by the design's own bench, control | at least 26 of 30, 14 of 20 | 27 of 30 (28 with the directed run), 20 of 20 | 27 (28), 20 | 27 (28), 20 | 26 (27), 20 | signoff mutants |
+| Cells added, removed, moved, resized | 0, a metal-only change | a new layout | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | signoff frozen, goals |
+| Spares used | from the base's clusters | none | 46 of the 370 that 2.1 left | 45 of 360 | 29 of 324 | `scripts/eco_spare_route.py` |
+| Nets rerouted | at most 140, 140 and 90, set before the first run | a new layout | 131 | 125 | 79 | signoff goals |
+| Abstract | that of the release it mends | equals 1.0's | equals 1.0's | equals 3.0's | equals 4.0's | make's diff of `vbp.lef` |
+| Power at TT | reported | 81.16 mW (estimate) | 89.65 mW (estimate) | 89.83 mW (estimate) | 62.75 mW (estimate) | signoff power |
+| DRC, LVS | clean | clean | clean | clean | clean | signoff drc, lvs |
+| 1.2 only: clk_core skew, insertion | at most 80 ps, 350 ps | 33.0 ps and 263.1 ps at SS, 25.1 ps and 163.1 ps at FF (estimate) | | | | `scripts/clock_report.py` |
+| 1.2 only: hold buffers, SLVT cells | under 10% of cell area, at most 25% | 3.59%, 3.67% | | | | `scripts/cell_report.py` |
+| 1.2 only: placed standard cells, utilization of the L | about 14,300 planned | 13,553, 55.22% | | | | `scripts/cell_report.py` |
+| 1.2 only: static IR drop per rail | at most 3% | VDD 1.40%, VSS 1.41% (estimate) | | | | signoff ir |
+| 1.2 only: scan shift | 12 chains pass | 2,099 stages | | | | `scripts/scan_shift.py` |
 
 ## Targets of release 4.0
 
@@ -255,16 +291,23 @@ Closed for 2.0: the study of 1.1 at 1.000 ns, the grade's constraints from the s
 
 Closed for 2.1: the spare plan and the spare base, the weak-provider change with its review (W1 to W21), bench and patches, the metal-only ECO procedure and its run with frozen figures and goals, the views of 2.1, the cause of 2.0's hold gap under the model's constraints, the leakage split and the model-against-flat table on the 2.1 views.
 
+Closed for the mend: the write-enable fault (M1 to M6), the patch and the directed write-enable run with its survivor cases, the ECO netlists of 2.1, 3.0 and 4.0 and their metal-only ECOs, the new run of 1.2, and sign-off and own checks of the four.
+
 Closed for 4.0: the bench data and sources at N = 3 (T1), the study of 3.0 by its own regions (T4), the three-table outline (T2), the clock entry at the foot of the west pins (T3), the value-fold change, the directed table-2 write run, the comparison with 3.0 with the prediction cost, and each release's macro power and IR drop in the integration notes.
 
 Closed for 3.0: the study of 2.1 by region, the compact outline with its review (D1 to D3), its floorplan, clock tree, supply, spares and scan on the new placement, its views with their own abstract, the comparison with 2.1, and the directed clear run against a weak provider (W20, E3).
 
 Limits that remain, for every configuration unless named:
 
+- Releases 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0, which make still builds, carry the write-enable fault (M1 in `doc/design_review.rst`). 1.2, 2.2, 3.1 and 4.1 replace them.
+- The table half of the mend changes no port behaviour, since the two entries of a block always differ, so no run shows it and only sign-off's equivalence checks cover it (M2).
+- The metal-only ECOs of 2.2, 3.1 and 4.1 let the router move base wiring next to the changed nets, up to M7, so their masks from M1 to M7 and V1 to V6 may change. Only M8, M9 and their vias are frozen against the base.
+- At N = 3, 4.1's own bench catches 26 of 30 mutants, exactly the bar, as 4.0's did.
+- The mend was signed off on a development build. No clean `make signoff` of the tree at the mend's commit and no `signoff run --release` were run on the four.
 - The macro has a typical-only timing view and states no internal clock delay, so every figure that rests on it is an estimate.
 - The GDS holds empty macro cells, which core assembly must merge or keep as black boxes.
 - The port timing models are nominal, because the model writer drops the OCV derates.
-- The port timing models count the drive-4 buffer that the SDC puts on the clock ports into their clock insertion: 2.6 to 3.0 ps too long at SS and 1.3 to 1.5 ps at FF on all seven configurations (`make driver-study`, `runs/24_release_4_0.rst`). Hold at the core's registers that capture the block's outputs is that much smaller than the models read.
+- The port timing models count the drive-4 buffer that the SDC puts on the clock ports into their clock insertion: 2.6 to 3.0 ps too long at SS and 1.3 to 1.5 ps at FF on the seven configurations up to 4.0 (`make driver-study`, `runs/24_release_4_0.rst`). The views of 1.2 to 4.1 are written the same way, and the study was not run on them. Hold at the core's registers that capture the block's outputs is that much smaller than the models read.
 - DRC runs on the windows that the sign-off command draws: 45 of 225 for the outline of 1.0 to 2.1, 39 of 192 for 3.0 and 36 of 143 for 4.0.
 - Sign-off's `rtl` check is not a full proof on 1.0, 1.1, the spare base and 2.1. On 1.0 and 1.1 it proved 10,001 of its 10,002 compare points, and the next state of history[4] rests on 64 random runs of 20,000 cycles with no difference. On the spare base and 2.1 (per-module synthesis) history[0] and history[1] rest on such runs, 10,009 of 10,011 points being proved. On the grade's netlist (run grade-2) it proved every point, but a proof of one netlist says nothing of another.
 - The clear run of 3.0 finds the clear's first cycle through COUNT_TRAINED, since the interface fixes no latency from the CLEAR write to it, so a fault that moved the hit mask and the training mask by the same cycle would pass it.
@@ -283,10 +326,10 @@ The project needs `signoff` (the sign-off command installed on the build machine
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks' self-tests, the bench of 1.1, of the grade and of 2.1, the clear run on the 2.1 sources, the grade's flow through global placement with `signoff run --early` and the floorplan check on it, the compact derivative through detailed placement with `signoff run --early` and its floorplan check, and for 4.0 the case regeneration, the bench at N = 3, the clear, table-2 and fold-equivalence runs, and its placement with `signoff run --early`, the floorplan check and its self-test |
-| `make` | Every result: synthesis to GDS of 1.0, the 1.1 ECO, the grade, the spare base, the 2.1 ECO, the compact derivative and the three-table derivative, the hand-off views of all seven in `build/vbp/views/`, `build/vbp_eco1/views/`, `build/vbp_1000/views/`, `build/vbp_1000_spare/views/`, `build/vbp_eco2/views/`, `build/vbp_compact/views/` and `build/vbp_small/views/` (`doc/integration.rst`), and the diffs of the first five abstracts against 1.0's |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks' self-tests, the bench of 1.1, of the grade and of 2.1, the clear run on the 2.1 sources, the grade's flow through global placement with `signoff run --early` and the floorplan check on it, the compact derivative through detailed placement with `signoff run --early` and its floorplan check, for 4.0 the case regeneration, the bench at N = 3, the clear, table-2 and fold-equivalence runs, and its placement with `signoff run --early`, the floorplan check and its self-test, and for the mend the bench of the 1.2, 2.2 and 4.1 sources and the directed write-enable run on them and on the unmended 2.1 and 4.0 sources |
+| `make` | Every result: synthesis to GDS of 1.0, the 1.1 ECO, the grade, the spare base, the 2.1 ECO, the compact derivative, the three-table derivative, release 1.2 and the write-enable ECOs of 2.2, 3.1 and 4.1, the hand-off views of all eleven in `build/vbp/views/`, `build/vbp_eco1/views/`, `build/vbp_1000/views/`, `build/vbp_1000_spare/views/`, `build/vbp_eco2/views/`, `build/vbp_compact/views/`, `build/vbp_small/views/` and `build/vbp_1_2/views/` to `build/vbp_4_1/views/` (`doc/integration.rst`), and the diffs of the abstracts that must equal 1.0's, 3.0's or 4.0's |
 | `make place` | Synthesis through detailed placement and the placed timing report, in `build/vbp/` |
-| `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/vbp.toml`, `signoff/vbp_eco1.toml`, `signoff/vbp_1000.toml`, `signoff/vbp_1000_spare.toml`, `signoff/vbp_eco2.toml`, `signoff/vbp_compact.toml` and `signoff/vbp_small.toml`, each followed by the own checks on its database (`make checks`, `make checks-eco1`, `make grade-checks`, `make spare-checks`, `make eco2-checks`, `make compact-checks`, `make small-checks`) |
+| `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/vbp.toml`, `signoff/vbp_eco1.toml`, `signoff/vbp_1000.toml`, `signoff/vbp_1000_spare.toml`, `signoff/vbp_eco2.toml`, `signoff/vbp_compact.toml`, `signoff/vbp_small.toml` and `signoff/vbp_1_2.toml` to `signoff/vbp_4_1.toml`, each followed by the own checks on its database (`make checks`, `make checks-eco1`, `make grade-checks`, `make spare-checks`, `make eco2-checks`, `make compact-checks`, `make small-checks`, `make mend12-checks` to `make mend41-checks`) |
 | `make eco1` | The 1.1 ECO alone from the routed 1.0 database, into `build/vbp_eco1/` (`runs/12_eco_1_1.rst`) |
 | `make grade` | The 1.0 GHz grade alone, from synthesis to its views, in `build/vbp_1000/`; `make grade-STAGE` runs the grade to one stage, such as `grade-place` or `grade-global_route` |
 | `make grade-study`, `make grade-compare` | Setup paths by class at SS: the routed 1.1 database under the grade's constraints and its own, and the grade's database (`runs/14_grade_study.rst`) |
@@ -304,6 +347,9 @@ The project needs `signoff` (the sign-off command installed on the build machine
 | `make small` | Release 4.0 alone, from synthesis to its views, in `build/vbp_small/`; `make small-STAGE` runs it to one stage; `make small-checks` runs the own checks, the clear and table-2 runs on its netlist, the fold equivalence and the floorplan check's self-test |
 | `make bench-small`, `make small-cases`, `make cases-regen` | The bench at N = 3 under signoff, the bench data at N = 3 made again by the copy's generator, and the regeneration of every case set compared byte for byte |
 | `make weak-clear-small-rtl`, `make table-write-small-rtl`, `make small-fold-equiv` | The clear run and the directed table-2 write run at N = 3 (each also `-gates NETLIST=...`), and the proof of the fold change |
+| `make mend`, `make mend12`, `make mend22`, `make mend31`, `make mend41` | Release 1.2 from the mended 1.1 sources by the flow of 1.0 (`make mend12-STAGE` runs one stage), and the metal-only ECOs of 2.2, 3.1 and 4.1 on the routed databases of 2.1, 3.0 and 4.0, with their views, into `build/vbp_1_2/` to `build/vbp_4_1/`; `make mend12-checks` to `make mend41-checks` run the own checks on each |
+| `make bench-mend`, `make bench-mend-small`, `make mend-write-enable-rtl` | The bench of the mended sources of 1.2 and 2.2 (3.1 has those of 2.2) and of 4.1 under signoff, and the directed write-enable run on the three mended sources and on the unmended sources of 2.1 and 4.0, where it must fail |
+| `make write-enable-rtl SOURCE=...`, `make write-enable-gates NETLIST=...` | The directed write-enable run on any source copy or routed netlist |
 | `make compact-region-study`, `make small-compare`, `make small-port-table`, `make prediction-cost` | 3.0 (or `BUILD=...`) measured by its own regions, units and steps; path classes at SS of 3.0 and 4.0; the model-against-flat table of the 4.0 views; mispredictions per 1,000 branches at five and three tables |
 
 `THREADS` (default 8) sets the thread count of every tool. Each stage reruns only when the content of its inputs changes.
@@ -313,12 +359,12 @@ The project needs `signoff` (the sign-off command installed on the build machine
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.0) |
-| `eco/` | Patches of release 1.1 to the RTL and the tests, which the grade takes too, those of release 2.1, the gate-level change of the 2.1 ECO, and the value-fold patch of 4.0 |
+| `eco/` | Patches of release 1.1 to the RTL and the tests, which the grade takes too, those of release 2.1, the gate-level change of the 2.1 ECO, the value-fold patch of 4.0, the write-enable patch and the gate-level changes of 1.2, 2.2, 3.1 and 4.1, which `scripts/eco_mend_netlist.py` writes from each base |
 | `tb/` | Testbench and the macro's simulation model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tests/` | Model tests, generated vectors, those at three tables (`tests/cases_small/`) and the directed clear and table-2 runs (`tests/directed/`) |
+| `tests/` | Model tests, generated vectors, those at three tables (`tests/cases_small/`) and the directed clear, table-2 and write-enable runs (`tests/directed/`) |
 | `doc/` | Plan, interface specification, design review |
 | `flow/` | Constraints by mode with the grade table, settings (`config.mk`, `config_1000.mk` for the grade, `config_spare.mk` for the spare base, `config_compact.mk` for 3.0 and `config_small.mk` for 4.0) and OpenROAD stages |
 | `scripts/` | Floorplan, pins, scan, spare cells and the metal-only ECO on OpenDB, and the project's own checks and reports |
-| `signoff/` | Sign-off configurations of 1.0, 1.1, the grade, the spare base, 2.1, 3.0 and 4.0, their shared parts, the specification's limits of each grade, of 3.0 and of 4.0, and the open items |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, the grade, the spare base, 2.1, 3.0, 4.0, 1.2, 2.2, 3.1 and 4.1, their shared parts, the specification's limits of each grade, of 3.0 and of 4.0, and the open items |
 | `runs/` | Run table and records |
