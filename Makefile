@@ -100,8 +100,8 @@ driver-study:
 
 # SIGN-OFF
 # Release 1.0, the 1.1 ECO, the 1.0 GHz grade, its spare base, the metal-only ECO of 2.1, the compact
-# derivative of 3.0, the three-table derivative of 4.0 and the write-enable ECOs of 1.2, 2.2, 3.1 and 4.1 are
-# signed off in turn. The own checks run even when the sign-off command fails, and any
+# derivative of 3.0, the three-table derivative of 4.0, release 1.2 and the write-enable ECOs of 2.2, 3.1 and 4.1
+# are signed off in turn. The own checks run even when the sign-off command fails, and any
 # failure fails the target.
 signoff: views eco1-views grade grade-abstract spare spare-abstract eco2-views compact small mend
 	@status=0; \

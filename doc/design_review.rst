@@ -376,7 +376,7 @@ A branch whose valid bit is 0 trains nothing (``interface.rst``, Retire and trai
      - Branch 1 valid at offset 25 with retire_taken 1 and TAGE 0, branch 0 invalid at offset 24 or 25 with retire_taken 1. From the fourth round the chooser counter stays at 0, so final_taken[1] and final_override[1] stay 0 where the rules give 1.
      - high
      - ``eco/07_write_enable.patch``: a counter takes branch 0's value only where branch 0's write is enabled for it, and branch 1's elsewhere.
-     - ``tests/directed/vbp_write_enable_tb.sv`` (``make write-enable-rtl``, ``write-enable-gates``) in 16 cases: either branch valid, the other on the same bits [5:1] at an equal offset or one differing in bit 0, each value of its retire_taken and retire_tage_taken bits. It fails in cases 10, 11, 14 and 15 on the 2.1 and 4.0 sources (``make mend-write-enable-rtl``) and passes on the mended ones and on every mended layout. It is an extra bench of each mended configuration.
+     - ``tests/directed/vbp_write_enable_tb.sv`` (``make write-enable-rtl``, ``write-enable-gates``) in 16 cases: either branch valid, the other on the same bits [5:1] at an equal offset or one differing in bit 0, each value of its retire_taken and retire_tage_taken bits. It fails in cases 10, 11, 14 and 15 on the 2.1 and 4.0 sources (``make mend-write-enable-rtl``) and passes on the mended ones and on every mended layout. 4N more cases keep a confident provider's useful bit and a second block's entry in a shared row, for the mutant of the rewritten mask that the bench let through. It is an extra bench of each mended configuration.
    * - M2
      - The table write expansion has the same form. It is safe only because the two entries of a block always differ, which the ports cannot break, so no case reaches it.
      - low

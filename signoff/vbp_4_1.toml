@@ -40,7 +40,8 @@ files = ["tb/fakeregfile_128x64.sv", "tests/directed/vbp_table_write_tb.sv"]
 plusargs = ["+test=table_write"]
 
 # WRITE ENABLES
-# One valid branch, the other on the same chooser counter with every value of its retire bits.
+# One valid branch, the other on the same chooser counter with every value of its retire bits, and the
+# useful and tag bits of entries that a block's other branch shares.
 [[extra_bench]]
 top = "vbp_write_enable_tb"
 files = ["tb/fakeregfile_128x64.sv", "tests/directed/vbp_write_enable_tb.sv"]

@@ -8,7 +8,7 @@ Baikonur-VBP is a value-correlated branch predictor that sits beside a server co
 
 ![Routed layout of the spare base of release 2.1 (run spare-3), whose cells release 2.1 keeps: the L outline with the notch for TAGE, the 24 macros labelled by table and bank, the standard cells coloured by the unit of the registers they feed, the clock tree and hold buffers in their own colours, and the 21 spare-cell clusters in green, drawn a micron larger than the cells; wires, taps and fill are not drawn](runs/layout_spare.png)
 
-The pictures of release 2.0 (run grade-2) and release 1.1 (run eco1-dev) are `runs/layout_1000.png` and `runs/layout.png`. All are written by `flow/layout_picture.py` in the GDS step.
+The pictures of release 2.0 (run grade-2), release 1.1 (run eco1-dev) and release 1.2 (run mend12-run) are `runs/layout_1000.png`, `runs/layout.png` and `runs/layout_1_2.png`. The ECOs of 2.2, 3.1 and 4.1 draw as their bases do. All are written by `flow/layout_picture.py` in the GDS step.
 
 Releases 1.2, 2.2, 3.1 and 4.1 are the current ones: 1.1, 2.1, 3.0 and 4.0 with the write-enable mend (below), each with the abstract of the release it mends. On a build of the seven earlier configurations from an empty folder on this machine, `make mend` and `signoff run` gave SIGNOFF PASS for `vbp_1_2`, `vbp_2_2`, `vbp_3_1` and `vbp_4_1`, and the own checks passed on all four (`runs/25_write_enable.rst`). No clean `make signoff` of the whole tree was run for them, and `signoff run --release` was not run on them.
 
@@ -28,7 +28,7 @@ Releases 1.0 to 4.0 can write into the chooser counter of a block's valid branch
 
 `make mend` builds the four, each with its own sign-off configuration (`signoff/vbp_1_2.toml` to `signoff/vbp_4_1.toml`) under the limits of the release it mends. 2.2, 3.1 and 4.1 are metal-only ECOs on the spares of the routed 2.1, 3.0 and 4.0 databases, with a frozen table on the base: `scripts/eco_mend_netlist.py` writes the change from the base as a gate-level netlist, one AOI22 or OAI22 mux and an inverter for each branch-0 bit that a write expansion reads, on its enable (`doc/plan.rst`, Write-enable mend), and `scripts/eco_spare_route.py` maps it onto the nearest spares and routes it. The netlists stand in `eco/09_write_enable_2_2.v` to `eco/11_write_enable_4_1.v`, and make writes each again from its base and stops where it differs. They keep the base's abstract, pins, clock tree and scan chains, so each drops into its base's place. 1.1 has no spares, and an ECO on it was not proved equal to the resynthesized sources (M6), so 1.2 is a new run of the 1.0 flow on the mended 1.1 sources, with the pins, outline and abstract of 1.0 (`doc/integration.rst`).
 
-The directed run `tests/directed/vbp_write_enable_tb.sv` drives one valid branch and one invalid branch on the same chooser counter in 16 cases. It fails on the sources of 2.1 and 4.0 (`make mend-write-enable-rtl`), passes on the mended sources and on each mended netlist, and is an extra bench of the four configurations. The table half of the mend has no input that reaches it, so only sign-off's equivalence checks cover it (M2). The runs are in `runs/25_write_enable.rst`.
+The directed run `tests/directed/vbp_write_enable_tb.sv` drives one valid branch and one invalid branch on the same chooser counter in 16 cases, and in 4N more a confident provider whose useful bit must stay and a second block whose entry shares the row (36 cases at N = 5, 28 at N = 3). It fails on the sources of 2.1 and 4.0 (`make mend-write-enable-rtl`), passes on the mended sources and on each mended netlist, and is an extra bench of the four configurations. The table half of the mend has no input that reaches it, so only sign-off's equivalence checks cover it (M2). The runs are in `runs/25_write_enable.rst`.
 
 ## Release 4.0
 
