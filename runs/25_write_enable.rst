@@ -122,12 +122,14 @@ The final runs, with the directed run of 36 and 28 cases as an extra bench (``si
 
 The own checks passed on the four: the four-state run on each mended source, scan shift on the base's chains (1.2 on its own, 2,099 stages), the clock and cell reports, the read-back and hand-off SDC checks with their self-tests, the directed write-enable run on each routed netlist, the clear run on 3.1's and 4.1's netlists, the table-2 write run on 4.1's, 1.2's floorplan check, and the ECO self-test (``make mend-selftest``: the spare route refuses a change whose taken pin is not on the net it names, and 4.0's netlist written again stops make as 3.1's). The abstracts equal those of 1.0, 1.0, 3.0 and 4.0.
 
+``signoff run --release`` on the same build, each into its own folder with ``-j 3``, then gave ``SIGNOFF PASS vbp_1_2: 29 passed`` and ``SIGNOFF PASS`` with 30 passed for 2.2, 3.1 and 4.1, the record check included. CI (``.ci/run``, empty HOME, a fresh clone) passed on commit e66f544 in 901 s.
+
 The three ECOs were routed twice more, after the route script and the generator were reworked, at the fixed four threads: each time the routed database came out byte for byte as before, so make did not run the finish step again.
 
 What was not done
 -----------------
 
-- No clean ``make signoff`` of the tree at the mend's commit, and no ``signoff run --release``, were run on the four. The seven earlier configurations were built again here from an empty folder but not signed off again, since nothing that builds them changed.
+- No clean ``make signoff`` of the tree at the mend's commit was run. The seven earlier configurations were built again here from an empty folder but not signed off again, since nothing that builds them changed.
 - The table half of the mend (M2) has no input that reaches it, and rests on equiv and rtl alone.
 - Which base nets the router moved onto M7 in 2.2, 3.1 and 4.1 was not listed. The first sign-off of 4.1, with the first netlist, showed two.
 - ``make driver-study`` was not run on the views of the four.

@@ -10,7 +10,7 @@ Baikonur-VBP is a value-correlated branch predictor that sits beside a server co
 
 The pictures of release 2.0 (run grade-2), release 1.1 (run eco1-dev) and release 1.2 (run mend12-run) are `runs/layout_1000.png`, `runs/layout.png` and `runs/layout_1_2.png`. The ECOs of 2.2, 3.1 and 4.1 draw as their bases do. All are written by `flow/layout_picture.py` in the GDS step.
 
-Releases 1.2, 2.2, 3.1 and 4.1 are the current ones: 1.1, 2.1, 3.0 and 4.0 with the write-enable mend (below), each with the abstract of the release it mends. On a build of the seven earlier configurations from an empty folder on this machine, `make mend` and `signoff run` gave SIGNOFF PASS for `vbp_1_2`, `vbp_2_2`, `vbp_3_1` and `vbp_4_1`, and the own checks passed on all four (`runs/25_write_enable.rst`). No clean `make signoff` of the whole tree was run for them, and `signoff run --release` was not run on them.
+Releases 1.2, 2.2, 3.1 and 4.1 are the current ones: 1.1, 2.1, 3.0 and 4.0 with the write-enable mend (below), each with the abstract of the release it mends. On a build of the seven earlier configurations from an empty folder on this machine, `make mend` and `signoff run` gave SIGNOFF PASS for `vbp_1_2`, `vbp_2_2`, `vbp_3_1` and `vbp_4_1`, and the own checks passed on all four (`runs/25_write_enable.rst`). `signoff run --release` then passed on all four, each into its own folder, with the record check against `runs/signoff.csv`. No clean `make signoff` of the whole tree was run for them. CI passed on commit e66f544 in 901 s.
 
 Release 4.0 is the logic and ports of 2.1 at three tables in the smallest outline, with an abstract of its own. `make signoff` from a clean checkout of its release commit 203354e gave SIGNOFF PASS for all seven configurations, `vbp` (1.0), `vbp_eco1` (1.1), `vbp_1000` (2.0), `vbp_1000_spare` (the spare base), `vbp_eco2` (2.1), `vbp_compact` (3.0) and `vbp_small` (4.0), with the project's own checks passing on every database, and `signoff run --release` passed on all seven (`runs/24_release_4_0.rst`). The same run rebuilt 1.0 to 3.0 with the DEF and netlist of a clean build of 3.0's record commit 7e3eb88 on this machine (run ref-3.0). Nothing is open in `signoff/pending`.
 
@@ -303,7 +303,7 @@ Limits that remain, for every configuration unless named:
 - The table half of the mend changes no port behaviour, since the two entries of a block always differ, so no run shows it and only sign-off's equivalence checks cover it (M2).
 - The metal-only ECOs of 2.2, 3.1 and 4.1 let the router move base wiring next to the changed nets, up to M7, so their masks from M1 to M7 and V1 to V6 may change. Only M8, M9 and their vias are frozen against the base.
 - At N = 3, 4.1's own bench catches 26 of 30 mutants, exactly the bar, as 4.0's did.
-- The mend was signed off on a development build. No clean `make signoff` of the tree at the mend's commit and no `signoff run --release` were run on the four.
+- The mend was signed off on a development build, with `signoff run --release` passing on the four. No clean `make signoff` of the tree at the mend's commit was run.
 - The macro has a typical-only timing view and states no internal clock delay, so every figure that rests on it is an estimate.
 - The GDS holds empty macro cells, which core assembly must merge or keep as black boxes.
 - The port timing models are nominal, because the model writer drops the OCV derates.
