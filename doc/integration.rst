@@ -8,7 +8,7 @@ The block comes in two speed grades with one abstract: clk_core at 900 MHz (rele
 Releases 1.2, 2.2, 3.1 and 4.1
 ------------------------------
 
-Releases 1.0 to 4.0 can write a value computed for an invalid branch into the chooser counter of the valid branch of the same block, when the invalid branch's offset has the same bits [5:1] and its retire_taken bit disagrees with the direction it looked up (M1 in ``design_review.rst``). The core may present any offset for an invalid branch, so this breaks the rule that an invalid branch trains nothing (``interface.rst``, Retire and training). Releases 1.2, 2.2, 3.1 and 4.1 carry the mend, and 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 do not.
+Releases 1.0 to 4.0 can write a value computed for an invalid branch into the chooser counter of the valid branch of the same block, when the invalid branch's offset has the same bits [5:1] (M1 in ``design_review.rst``). The core may present any offset for an invalid branch, so this breaks the rule that an invalid branch trains nothing (``interface.rst``, Retire and training). Releases 1.2, 2.2, 3.1 and 4.1 carry the mend, and 1.0, 1.1, 2.0, 2.1, 3.0 and 4.0 do not.
 
 2.2, 3.1 and 4.1 are metal-only ECOs on the routed databases of the releases they mend, so each keeps that release's abstract (``vbp.lef``, the same file, which make checks by a diff), pins, outline, supply straps, clock tree, scan chains and register map, and drops into its place with no change at the core. Only the wiring to the write data of the chooser and table macros changes. 1.2 is a new layout of the mended 1.1 sources by the flow of 1.0, with the pins, outline, supply and abstract of 1.0 and 1.1, so it drops into their place too, but its cells, clock tree and scan chains are its own. The views are built by the same rules as every other release's, into ``build/vbp_1_2/views/``, ``build/vbp_2_2/views/``, ``build/vbp_3_1/views/`` and ``build/vbp_4_1/views/``, and the timing models of each follow its own layout.
 

@@ -382,7 +382,7 @@ The mend (``eco/07_write_enable.patch``) changes only the write expansions of th
 - The select is branch 0's enable of that field: the chooser enable for the chooser, the counter enable and the useful enable for a table. Where the enable's chain ends on an inverter, the inverter's input net gives the other polarity at the same place, and otherwise one inverter does. A first mapping on 2.1 with an inverter for every select ran out of inverters near table 5, took them 30 to 45 um away and missed setup by 12.2 ps at SS.
 - Each mux is an AOI22 or an OAI22 (taken in turn, since each spare cluster has one of each) and an inverter, with another inverter where the two data nets come in opposite polarity.
 
-Five tables give 22 muxes on 11 selects, 46 gates on 2.1 and 45 on 3.0. Three tables give 14 muxes on 7 selects, 29 gates on 4.0. The netlist of each base is committed in ``eco/`` (08 to 11), and make writes it again from the base and stops where it differs. Per-module synthesis of the spare bases keeps the held update registers as ``u_train.chooser_update`` and ``u_train.table_update``.
+Five tables give 22 muxes on 11 selects, 46 gates on 2.1 and 45 on 3.0. Three tables give 14 muxes on 7 selects, 29 gates on 4.0. The netlist of each base is committed in ``eco/`` (09 to 11), and make writes it again from the base and stops where it differs. Per-module synthesis of the spare bases keeps the held update registers as ``u_train.chooser_update`` and ``u_train.table_update``.
 
 ``scripts/eco_spare_route.py`` makes the change in one session: each gate takes the nearest free spare of its type, as ``eco_spares.py`` maps them, every changed net loses its wiring, and the flow's router routes it on the base's wiring at a fixed four threads. The route of 2.1's procedure, with every other net held fixed, was tried first on 4.0 and could not end clean (M5 in ``design_review.rst``).
 

@@ -359,7 +359,7 @@ The project needs `signoff` (the sign-off command installed on the build machine
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.0) |
-| `eco/` | Patches of release 1.1 to the RTL and the tests, which the grade takes too, those of release 2.1, the gate-level change of the 2.1 ECO, the value-fold patch of 4.0, the write-enable patch and the gate-level changes of 1.2, 2.2, 3.1 and 4.1, which `scripts/eco_mend_netlist.py` writes from each base |
+| `eco/` | Patches of release 1.1 to the RTL and the tests, which the grade takes too, those of release 2.1, the gate-level change of the 2.1 ECO, the value-fold patch of 4.0, the write-enable patch and the gate-level changes of 2.2, 3.1 and 4.1, which `scripts/eco_mend_netlist.py` writes from each base |
 | `tb/` | Testbench and the macro's simulation model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | Model tests, generated vectors, those at three tables (`tests/cases_small/`) and the directed clear, table-2 and write-enable runs (`tests/directed/`) |
