@@ -25,6 +25,7 @@ include flow/table_write.mk
 include flow/checks.mk
 include flow/write_enable.mk
 include flow/mend.mk
+include flow/config_transfer.mk
 
 # FUNCTION
 bench:
@@ -66,6 +67,7 @@ ci: model-test
 	$(SIGNOFF_SMALL) --early $(SMALL_DIR)/3_1_global_place.odb --out build/signoff-small-early
 	$(MAKE) small-check-floorplan small-check-floorplan-selftest
 	$(MAKE) bench-mend bench-mend-small mend-write-enable-rtl
+	$(MAKE) config-transfer
 
 # REPORTS
 # Leakage at TT split into macros, standard cells by threshold voltage and spare cells, with the activity of
