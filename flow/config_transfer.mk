@@ -1,13 +1,8 @@
 # CONFIGURATION TRANSFER AND PENDING
-# A directed run of its own (tests/directed/vbp_config_transfer_tb.sv) drives vbp directly and checks at the
-# ports that STATUS reads PENDING = 1 while a configuration is still to be sent, and that a CTRL write made
-# during a transfer reaches the core by the next transfer, after the value that the transfer carries. It runs
-# on any source copy (make config-transfer-rtl SOURCE=path/design.json) twice: at the clock periods of the
-# copy's design.json, and with clk_core at CONFIG_TRANSFER_SLOW_CORE_NS against the same hclk, where a transfer
-# is in flight for several hclk cycles. config-transfer-faults applies each one-line fault in
-# tests/cases/config_faults to a copy of rtl/, and each run on it must fail on that fault's own check.
-# config-transfer runs it on rtl/ and on the sources of 1.2, 2.2 (and 3.1) and 4.1, then the faults and the
-# faults' self-test.
+# A directed run drives vbp directly and checks STATUS.PENDING and the order in which two CTRL writes reach
+# the core. Each source runs at its own clock periods and again with clk_core at CONFIG_TRANSFER_SLOW_CORE_NS,
+# where a transfer stays in flight for several hclk cycles. Each one-line fault in tests/cases/config_faults,
+# applied to a copy of rtl/, must fail both runs on its own check.
 CONFIG_TRANSFER_DIR ?= build/config_transfer
 CONFIG_TRANSFER_BENCH = tests/directed/vbp_config_transfer_tb.sv
 CONFIG_TRANSFER_SLOW_CORE_NS = 4.0
@@ -43,7 +38,7 @@ endef
 # last CONFIG_TRANSFER line is the PASS line.
 define config_transfer_simulate
 timeout 600 vvp -n $(1)/sim.vvp $(3) > $(1)/$(2).log 2>&1; status=$$?; \
-	grep "^CONFIG_TRANSFER" $(1)/$(2).log | grep -v "^CONFIG_TRANSFER ok"; \
+	grep "^CONFIG_TRANSFER" $(1)/$(2).log | grep -v "^CONFIG_TRANSFER lookups"; \
 	if [ $$status -ne 0 ] || [ "$$(grep '^CONFIG_TRANSFER' $(1)/$(2).log | tail -1)" != "CONFIG_TRANSFER PASS" ]; then \
 	  tail -3 $(1)/$(2).log; echo "config-transfer: FAIL in run $(2), vvp status $$status, see $(1)/$(2).log"; exit 1; \
 	fi

@@ -586,3 +586,13 @@ Every run that decided something, in order. Timing is at SS in func mode, setup 
      - 0
      - 2000
      - 25_write_enable
+   * - config-transfer (directed run on rtl/ and the sources of 1.2, 2.2 and 4.1, and on the two faults)
+     - 5
+     - directed run passes on every source and fails on each fault, RTL only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26_config_transfer

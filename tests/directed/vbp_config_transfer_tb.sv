@@ -1,17 +1,5 @@
 `timescale 1ns/1ps
 
-// CONFIGURATION TRANSFER AND PENDING
-// A directed run of its own drives vbp directly and checks two rules of the interface specification
-// (Configuration, and STATUS in the register map) at the ports:
-// - PENDING reads 1 in the first STATUS read after hresetn is released, and in a STATUS read that follows a
-//   CTRL write while the transfer of that write has not been acknowledged.
-// - A transfer carries the register file as it was when the transfer started, and a write during a transfer
-//   is sent by the next transfer. Each scenario writes ENABLE = 0 and then, once the first transfer has
-//   started, ENABLE = 1. The core must take 0 and then 1, so some lookups between the two writes and the
-//   STATUS read that shows the configuration in force run disabled, while one block, trained beforehand to
-//   override TAGE, is looked up in every core cycle.
-// The clock periods come from +core_ns and +hclk_ns, so one run can use the specified periods and another a
-// core clock slower than hclk, where the first transfer is in flight for several hclk cycles.
 module vbp_config_transfer_tb;
 
   // REGISTER MAP
@@ -21,11 +9,9 @@ module vbp_config_transfer_tb;
   localparam int CLEAR_ROWS = 128;
 
   // BLOCK
-  // One block with branch 0 valid at offset 24, always taken while TAGE says not taken. Every seed is 0 and
-  // the value feed is idle, so the history stays 0 and the branch names one entry per table throughout.
-  // Retires train it to a confident provider in table 1 with a saturated chooser counter, so a lookup that
-  // runs enabled gives taken 1, override 1 and confident 1, and one that runs disabled has no provider and
-  // gives TAGE's direction with override and confident 0.
+  // Branch 0 is always taken and TAGE always says not taken. With every seed at 0 and no value feed, retires
+  // make it a confident provider in table 1 with a saturated chooser counter, so an enabled lookup gives
+  // taken, override and confident 1, and a disabled one gives 0 on all three.
   localparam logic [41:0] BLOCK = 42'h1d3a5c7e9b2;
   localparam logic [5:0] OFFSET = 6'd24;
   localparam logic [2:0] ENABLED = 3'b111;
@@ -34,7 +20,7 @@ module vbp_config_transfer_tb;
   localparam int RETIRE_DELAY = 8;
   localparam int TRAIN_CYCLES = 400;
   localparam int STEADY_FETCHES = 64;
-  localparam int MAX_FETCHES = 65536;
+  localparam int MAX_CYCLES = 65536;
   localparam int GAPS = 3;
   localparam int PHASES = 9;
   localparam int MAX_ERRORS = 50;
@@ -96,7 +82,7 @@ module vbp_config_transfer_tb;
   assign ahb_hready = ahb_hreadyout;
 
   // CLOCKS
-  // hclk starts 0.05 ns after clk_core, so no edges of the two clocks meet at the start.
+  // A second run sets clk_core slower than hclk, which keeps a transfer in flight for several hclk cycles.
   real core_ns = 1.111;
   real hclk_ns = 2.5;
 
@@ -142,29 +128,28 @@ module vbp_config_transfer_tb;
   endtask
 
   // CORE TRAFFIC
-  // Inputs change at the falling edge of clk_core. While traffic is on, the block is fetched in every cycle
-  // with the next slot, answered by TAGE at t+4 and retired at t+8. Outputs read at the falling edge in cycle
-  // t+5 belong to the fetch of cycle t. The sampling edge of each fetch's cycle t+2 is kept, since the
-  // configuration in force in t+2 decides whether the lookup runs enabled.
+  // Inputs change at the falling edge. While traffic is on, the block is fetched every cycle in the next slot,
+  // answered at t+4 and retired at t+8, and its outputs are read at t+5. fetch_edge keeps the rising edge
+  // that ends cycle t+2, whose configuration decides the lookup.
   bit core_reset_hold = 1'b1;
   bit traffic = 1'b0;
   event cycle_done;
 
-  bit          cycle_fetch [0:MAX_FETCHES-1];
-  int          cycle_fetch_number [0:MAX_FETCHES-1];
+  bit          cycle_fetch [0:MAX_CYCLES-1];
+  int          cycle_fetch_number [0:MAX_CYCLES-1];
   int          fetches = 0;
-  realtime     fetch_edge [0:MAX_FETCHES-1];  // sampling edge of the fetch's cycle t+2
-  logic [2:0]  fetch_outputs [0:MAX_FETCHES-1];  // {taken, override, confident} of branch 0
+  realtime     fetch_edge [0:MAX_CYCLES-1];  // sampling edge of the fetch's cycle t+2
+  logic [2:0]  fetch_outputs [0:MAX_CYCLES-1];  // {taken, override, confident} of branch 0
 
   initial begin
-    for (int cycle = 0; cycle < MAX_FETCHES; cycle++) begin
+    for (int cycle = 0; cycle < MAX_CYCLES; cycle++) begin
       cycle_fetch[cycle] = 1'b0;
     end
   end
 
   always @(negedge clk_core) begin
     int number;
-    if (core_cycle >= MAX_FETCHES) begin
+    if (core_cycle >= MAX_CYCLES) begin
       setup_fail("the run needs more core cycles than the bench records");
     end
 
@@ -238,9 +223,8 @@ module vbp_config_transfer_tb;
   endtask
 
   // AHB-LITE MASTER
-  // Inputs change 0.3 ns after the hclk rising edge and outputs are read at the falling edge. A transfer's
-  // address phase follows the previous transfer's data phase, so two calls in a row leave one hclk cycle
-  // between the first data phase and the second.
+  // Inputs change 0.3 ns after the rising edge and outputs are read at the falling edge. Transfers are not
+  // pipelined, so two writes in a row have their data phases two hclk cycles apart.
   realtime data_phase_end;  // the rising edge that ends the last data phase
 
   task automatic ahb_transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
@@ -290,7 +274,6 @@ module vbp_config_transfer_tb;
   endtask
 
   // STATUS
-  // The register map gives CORE_RESET in bit 0, LOADED in bit 1, PENDING in bit 2 and NUM_TABLES in [11:8].
   function automatic logic [31:0] status_value(input logic core_reset, input logic loaded, input logic pending);
     return {20'h0, 4'(vbp_pkg::NUM_TABLES), 5'h0, pending, loaded, core_reset};
   endfunction
@@ -307,8 +290,7 @@ module vbp_config_transfer_tb;
     end
   endtask
 
-  // Polls STATUS until the configuration is in force. Returns the rising edge that ends the address phase of
-  // the read that shows LOADED = 1 and PENDING = 0.
+  // Polls STATUS until the configuration is in force. loaded_edge ends the address phase of the last read.
   realtime loaded_edge;
 
   task automatic wait_loaded(input string when);
@@ -367,8 +349,6 @@ module vbp_config_transfer_tb;
   endtask
 
   // TRAINING
-  // Once the last STEADY_FETCHES fetches all give ENABLED, the block is a confident provider and every retire
-  // keeps it so.
   task automatic train_block;
     traffic = 1'b1;
     wait_cycles(TRAIN_CYCLES);
@@ -381,13 +361,9 @@ module vbp_config_transfer_tb;
   endtask
 
   // SCENARIO
-  // ENABLE = 0 is written, GAP extra idle hclk cycles pass, ENABLE = 1 is written, and STATUS is read at once
-  // and then until the configuration is in force. PHASE core cycles before the first write move the edges of
-  // the two clocks against each other. The second write's data phase ends two or more hclk cycles after the
-  // first's. A transfer starts as soon as the register file has been written and none is in flight, so the
-  // transfer of ENABLE = 0 has started by then, and the second write is sent by the next one. The lookups from
-  // the first write to 16 cycles after that STATUS read must give ENABLED before the first write has ended,
-  // ENABLED once STATUS shows the second in force, and between them one run of at least one DISABLED lookup.
+  // The second write's data phase ends two or more hclk cycles after the first's. The transfer of ENABLE = 0
+  // has started by then, so the second write goes with the next transfer and the core must run disabled for
+  // a while in between. PHASE moves the edges of the two clocks against each other.
   int scenarios = 0;
   int disabled_total = 0;
 
@@ -439,10 +415,10 @@ module vbp_config_transfer_tb;
       previous = fetch_outputs[n];
     end
 
-    $display("CONFIG_TRANSFER ok gap %0d phase %0d: second write %0.3f ns after the first, lookups %s", gap, phase,
+    $display("CONFIG_TRANSFER lookups gap %0d phase %0d: second write %0.3f ns after the first, outputs %s", gap, phase,
              second_write_end - first_write_end, pattern);
     if (disabled == 0) begin
-      fail($sformatf("transfer: gap %0d phase %0d: no lookup ran disabled, so the core never took ENABLE = 0, written before the transfer started that the second write came during",
+      fail($sformatf("transfer: gap %0d phase %0d: no lookup ran disabled, so the core never took ENABLE = 0, which the transfer under way at the second write carries",
                      gap, phase));
     end else if (runs != 1) begin
       fail($sformatf("transfer: gap %0d phase %0d: %0d separate runs of disabled lookups, expected one", gap,

@@ -81,6 +81,7 @@ Figures are from the sign-off runs and own checks of `runs/25_write_enable.rst` 
 | Equivalence with the mended RTL | proved | 2,180 of 2,182 registers, history[0] and [1] on 64 random runs of 20,000 cycles | 2,183 of 2,185, the same two | 2,183 of 2,185, the same two | 1,937 of 1,937 | signoff rtl |
 | Macro inputs proved equal to the RTL | every one | 3,504 | 3,504 | 3,504 | 2,336 | signoff rtl |
 | Directed write-enable run | pass; fails on the unmended sources | 36 cases on the RTL and the routed netlist | 36 | 36 | 28 | `make mend-write-enable-rtl`, `make mend12-checks` to `mend41-checks` |
+| Directed configuration-transfer run | pass; fails on each fault of `tests/cases/config_faults` | 27 scenarios on the RTL at 1.111 ns and with clk_core at 4.0 ns | 27 at 1.000 ns and at 4.0 ns | 27 (the sources of 2.2) | 27 at 1.000 ns and at 4.0 ns | `make config-transfer` (`runs/26_config_transfer.rst`) |
 | Mutants by the design's own bench, control | at least 26 of 30, 14 of 20 | 27 of 30 (28 with the directed run), 20 of 20 | 27 (28), 20 | 27 (28), 20 | 26 (27), 20 | signoff mutants |
 | Cells added, removed, moved, resized | 0, a metal-only change | a new layout | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | signoff frozen, goals |
 | Spares used | from the base's clusters | none | 46 of the 370 that 2.1 left | 45 of 360 | 29 of 324 | `scripts/eco_spare_route.py` |
@@ -303,6 +304,7 @@ Limits that remain, for every configuration unless named:
 - The table half of the mend changes no port behaviour, since the two entries of a block always differ, so no run shows it and only sign-off's equivalence checks cover it (M2).
 - The metal-only ECOs of 2.2, 3.1 and 4.1 let the router move base wiring next to the changed nets, up to M7, so their masks from M1 to M7 and V1 to V6 may change. Only M8, M9 and their vias are frozen against the base.
 - At N = 3, 4.1's own bench catches 26 of 30 mutants, exactly the bar, as 4.0's did.
+- The directed configuration-transfer run is not an extra bench of any sign-off configuration, so sign-off's mutants and coverage checks do not count it, and it has run on the RTL only. At the specified periods it catches the held-copy fault in 8 of its 27 scenarios at 1.111 ns and 2 of 27 at 1.000 ns, only where the two writes are two hclk cycles apart. The run with clk_core at 4.0 ns catches it in all 27 (`runs/26_config_transfer.rst`).
 - The mend was signed off on a development build, with `signoff run --release` passing on the four. No clean `make signoff` of the tree at the mend's commit was run.
 - The macro has a typical-only timing view and states no internal clock delay, so every figure that rests on it is an estimate.
 - The GDS holds empty macro cells, which core assembly must merge or keep as black boxes.
@@ -326,7 +328,7 @@ The project needs `signoff` (the sign-off command installed on the build machine
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks' self-tests, the bench of 1.1, of the grade and of 2.1, the clear run on the 2.1 sources, the grade's flow through global placement with `signoff run --early` and the floorplan check on it, the compact derivative through detailed placement with `signoff run --early` and its floorplan check, for 4.0 the case regeneration, the bench at N = 3, the clear, table-2 and fold-equivalence runs, and its placement with `signoff run --early`, the floorplan check and its self-test, and for the mend the bench of the 1.2, 2.2 and 4.1 sources and the directed write-enable run on them and on the unmended 2.1 and 4.0 sources |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, the floorplan and scan check, the own checks' self-tests, the bench of 1.1, of the grade and of 2.1, the clear run on the 2.1 sources, the grade's flow through global placement with `signoff run --early` and the floorplan check on it, the compact derivative through detailed placement with `signoff run --early` and its floorplan check, for 4.0 the case regeneration, the bench at N = 3, the clear, table-2 and fold-equivalence runs, and its placement with `signoff run --early`, the floorplan check and its self-test, for the mend the bench of the 1.2, 2.2 and 4.1 sources and the directed write-enable run on them and on the unmended 2.1 and 4.0 sources, and the directed configuration-transfer run on `rtl/` and the 1.2, 2.2 and 4.1 sources, on its two faults and its self-test |
 | `make` | Every result: synthesis to GDS of 1.0, the 1.1 ECO, the grade, the spare base, the 2.1 ECO, the compact derivative, the three-table derivative, release 1.2 and the write-enable ECOs of 2.2, 3.1 and 4.1, the hand-off views of all eleven in `build/vbp/views/`, `build/vbp_eco1/views/`, `build/vbp_1000/views/`, `build/vbp_1000_spare/views/`, `build/vbp_eco2/views/`, `build/vbp_compact/views/`, `build/vbp_small/views/` and `build/vbp_1_2/views/` to `build/vbp_4_1/views/` (`doc/integration.rst`), and the diffs of the abstracts that must equal 1.0's, 3.0's or 4.0's |
 | `make place` | Synthesis through detailed placement and the placed timing report, in `build/vbp/` |
 | `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/vbp.toml`, `signoff/vbp_eco1.toml`, `signoff/vbp_1000.toml`, `signoff/vbp_1000_spare.toml`, `signoff/vbp_eco2.toml`, `signoff/vbp_compact.toml`, `signoff/vbp_small.toml` and `signoff/vbp_1_2.toml` to `signoff/vbp_4_1.toml`, each followed by the own checks on its database (`make checks`, `make checks-eco1`, `make grade-checks`, `make spare-checks`, `make eco2-checks`, `make compact-checks`, `make small-checks`, `make mend12-checks` to `make mend41-checks`) |
@@ -350,6 +352,7 @@ The project needs `signoff` (the sign-off command installed on the build machine
 | `make mend`, `make mend12`, `make mend22`, `make mend31`, `make mend41` | Release 1.2 from the mended 1.1 sources by the flow of 1.0 (`make mend12-STAGE` runs one stage), and the metal-only ECOs of 2.2, 3.1 and 4.1 on the routed databases of 2.1, 3.0 and 4.0, with their views, into `build/vbp_1_2/` to `build/vbp_4_1/`; `make mend12-checks` to `make mend41-checks` run the own checks on each |
 | `make bench-mend`, `make bench-mend-small`, `make mend-write-enable-rtl` | The bench of the mended sources of 1.2 and 2.2 (3.1 has those of 2.2) and of 4.1 under signoff, and the directed write-enable run on the three mended sources and on the unmended sources of 2.1 and 4.0, where it must fail |
 | `make write-enable-rtl SOURCE=...`, `make write-enable-gates NETLIST=...` | The directed write-enable run on any source copy or routed netlist |
+| `make config-transfer`, `make config-transfer-rtl SOURCE=...` | The directed configuration-transfer run at the source's periods and with clk_core at 4.0 ns, on `rtl/` and the sources of 1.2, 2.2 and 4.1 or on any source copy, and on copies of `rtl/` with each one-line fault of `tests/cases/config_faults`, where both runs must fail (`runs/26_config_transfer.rst`) |
 | `make compact-region-study`, `make small-compare`, `make small-port-table`, `make prediction-cost` | 3.0 (or `BUILD=...`) measured by its own regions, units and steps; path classes at SS of 3.0 and 4.0; the model-against-flat table of the 4.0 views; mispredictions per 1,000 branches at five and three tables |
 
 `THREADS` (default 8) sets the thread count of every tool. Each stage reruns only when the content of its inputs changes.
@@ -362,7 +365,7 @@ The project needs `signoff` (the sign-off command installed on the build machine
 | `eco/` | Patches of release 1.1 to the RTL and the tests, which the grade takes too, those of release 2.1, the gate-level change of the 2.1 ECO, the value-fold patch of 4.0, the write-enable patch and the gate-level changes of 2.2, 3.1 and 4.1, which `scripts/eco_mend_netlist.py` writes from each base |
 | `tb/` | Testbench and the macro's simulation model |
 | `model/` | Python reference model and the generator of `tests/cases/` |
-| `tests/` | Model tests, generated vectors, those at three tables (`tests/cases_small/`) and the directed clear, table-2 and write-enable runs (`tests/directed/`) |
+| `tests/` | Model tests, generated vectors, those at three tables (`tests/cases_small/`), the directed clear, table-2, write-enable and configuration-transfer runs (`tests/directed/`) and the faults that the last must catch (`tests/cases/config_faults/`) |
 | `doc/` | Plan, interface specification, design review |
 | `flow/` | Constraints by mode with the grade table, settings (`config.mk`, `config_1000.mk` for the grade, `config_spare.mk` for the spare base, `config_compact.mk` for 3.0 and `config_small.mk` for 4.0) and OpenROAD stages |
 | `scripts/` | Floorplan, pins, scan, spare cells and the metal-only ECO on OpenDB, and the project's own checks and reports |
